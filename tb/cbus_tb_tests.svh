@@ -1,0 +1,657 @@
+localparam int CORE_RESET_CYCLES = 8;
+localparam real RING_RESET_NS = 200.0;
+
+localparam logic [7:0] REG_ID = 8'h00;
+localparam logic [7:0] REG_CTRL = 8'h01;
+localparam logic [7:0] REG_SCRATCH = 8'h02;
+localparam logic [7:0] REG_PARAM = 8'h03;
+localparam logic [7:0] REG_ERR = 8'h04;
+localparam logic [7:0] REG_COUNT = 8'h10;
+
+task automatic full_rate();
+  for (int t = 0; t < TARGETS; t++) begin
+    knobs::copro_rate_pct[t] = 100;
+    knobs::credit_rate_pct[t] = 100;
+    knobs::read_latency[t] = 3;
+  end
+  knobs::push_ready_pct = 100;
+  knobs::push_ready_toggle = 1'b0;
+  knobs::pull_req_ready_pct = 100;
+  for (int e = 0; e < ENGINES; e++) begin
+    knobs::pull_data_gap_pct[e] = 0;
+  end
+  knobs::err_pct = 0;
+endtask
+
+task automatic moderate_pressure();
+  for (int t = 0; t < TARGETS; t++) begin
+    knobs::copro_rate_pct[t] = 70 + $urandom_range(30, 0);
+    knobs::credit_rate_pct[t] = 60 + $urandom_range(40, 0);
+    knobs::read_latency[t] = $urandom_range(8, 1);
+  end
+  knobs::push_ready_pct = 75;
+  knobs::pull_req_ready_pct = 75;
+  for (int e = 0; e < ENGINES; e++) begin
+    knobs::pull_data_gap_pct[e] = 25;
+  end
+  knobs::err_pct = 3;
+  knobs::write_pct = 40;
+  knobs::long_pct = 30;
+  knobs::cmd_gap_pct = 30;
+endtask
+
+// single-word reads, engines e and e + 4 on target e mod 4
+task automatic test_workload();
+  longint commands_before;
+  longint words_before;
+  longint commands;
+  longint words;
+  int window;
+  power_up();
+  full_rate();
+  for (int e = 0; e < ENGINES; e++) begin
+    knobs::mode[e] = FIXED;
+    knobs::fixed_target[e] = e % 4;
+  end
+  cycles(400);
+
+  do begin
+    @(posedge clk_core);
+  end while (phase_qtr !== 1'b1);
+  window = 2048;
+  commands_before = board::delivered[0] + board::delivered[1] + board::delivered[2] + board::delivered[3];
+  words_before = board::pushed[0] + board::pushed[1];
+  cycles(window);
+  commands = board::delivered[0] + board::delivered[1] + board::delivered[2] + board::delivered[3] - commands_before;
+  words = board::pushed[0] + board::pushed[1] - words_before;
+
+  knobs::stop = 1'b1;
+  drain(4000);
+  $display("workload window %0d cycles: %0d commands presented, %0d words pushed", window, commands, words);
+  $display("FIGURE cmd_per_cycle %0.4f", real'(commands) / real'(window));
+  $display("FIGURE push_per_cycle %0.4f", real'(words) / real'(window));
+endtask
+
+// accept edge to the first cycle with T_cmd_valid high, idle fabric
+task automatic test_latency();
+  command c;
+  int latency;
+  int worst;
+  int worst_hash;
+  int target;
+  power_up();
+  full_rate();
+  set_modes(PLAN);
+  worst = 0;
+  worst_hash = 0;
+  for (int trial = 0; trial < 16; trial++) begin
+    target = trial % 4;
+    do begin
+      @(posedge clk_core);
+    end while (phase_qtr !== 1'b1);
+    cycles(trial / 4);
+    load_seen[target] = 1'b0;
+    c = single(trial % 8, target, trial % 3 == 1, 1, 32'(trial));
+    plan(c);
+    cycles(20);
+    if (!load_seen[target]) begin
+      board::fail($sformatf("latency trial %0d: command never presented", trial));
+    end else begin
+      // cycle 0 ends on the accepting edge, so the load edge ends cycle latency - 1
+      latency = int'(load_edge[target] - c.accept_cycle) + 1;
+      $display("latency trial %0d target %0d: presented from cycle %0d", trial, target, latency);
+      if (target == 3) begin
+        worst_hash = latency > worst_hash ? latency : worst_hash;
+      end else begin
+        worst = latency > worst ? latency : worst;
+      end
+    end
+    drain(200);
+  end
+  if (worst > 7) begin
+    board::fail($sformatf("half-rate command latency %0d is over 7 cycles", worst));
+  end
+  if (worst_hash > 8) begin
+    board::fail($sformatf("hash command latency %0d is over 8 cycles", worst_hash));
+  end
+  $display("hash command latency at most %0d cycles", worst_hash);
+  $display("FIGURE cmd_latency_half %0d", worst);
+endtask
+
+task automatic test_random();
+  power_up();
+  moderate_pressure();
+  if (seed % 2 == 0) begin
+    // heavy back-pressure, long bursts, slow coprocessors past the index FIFO's full-rate latency
+    for (int t = 0; t < TARGETS; t++) begin
+      knobs::copro_rate_pct[t] = 40 + $urandom_range(40, 0);
+      knobs::credit_rate_pct[t] = 30 + $urandom_range(50, 0);
+      knobs::read_latency[t] = $urandom_range(14, 1);
+    end
+    knobs::push_ready_pct = 45;
+    knobs::pull_req_ready_pct = 40;
+    for (int e = 0; e < ENGINES; e++) begin
+      knobs::pull_data_gap_pct[e] = 50;
+    end
+    knobs::err_pct = 8;
+    knobs::long_pct = 60;
+    knobs::write_pct = 50;
+  end
+  if (seed % 3 == 0) begin
+    // long bursts on a few shared addresses, so transfer registers wrap often and addresses collide
+    knobs::long_pct = 85;
+    knobs::addr_span = 8;
+    knobs::addr_base = 32'h0000_0100;
+    knobs::cmd_gap_pct = 0;
+  end
+  random_traffic(seed % 2 == 0 ? 50 : 80);
+  cycles(200);
+  drain(30000);
+endtask
+
+// one queue and one address from every engine, with results from the reference model
+task automatic test_collide();
+  string vectors_file = "tests/cases/collide.hex";
+  logic [127:0] vectors [0:4095];
+  command c;
+  int kind;
+  int word;
+  for (int i = 0; i < 4096; i++) begin
+    vectors[i] = '0;
+  end
+  void'($value$plusargs("vectors=%s", vectors_file));
+  $readmemh(vectors_file, vectors);
+  power_up();
+  moderate_pressure();
+  knobs::err_pct = 0;
+  set_modes(PLAN);
+  c = null;
+  word = 0;
+  for (int i = 0; i < 4096; i++) begin
+    kind = int'(vectors[i][127:124]);
+    if (kind == 0) begin
+      break;
+    end
+    case (kind)
+      1: begin
+        c = new();
+        c.engine = int'(vectors[i][123:120]);
+        c.delay = int'(vectors[i][119:112]);
+        c.target = int'(vectors[i][63:62]);
+        c.op = vectors[i][61:58];
+        c.len = vectors[i][57:54];
+        c.addr = vectors[i][53:22];
+        c.ctx = vectors[i][14:12];
+        c.data_given = c.op[0];
+        c.expect_mask = '0;
+        word = 0;
+        plan(c);
+      end
+      2: begin
+        c.data[word] = vectors[i][95:64];
+        word++;
+      end
+      3: begin
+        c.expected[word] = vectors[i][95:64];
+        c.expect_mask[word] = 1'b1;
+        word++;
+      end
+      4: word++;
+      5: drain(20000);
+      default: board::fail($sformatf("%s line %0d: kind %0d", vectors_file, i + 1, kind));
+    endcase
+  end
+  drain(20000);
+  if (board::accepted == 0) begin
+    board::fail($sformatf("%s gave no commands", vectors_file));
+  end
+
+  // engine 5 holds pull_req_ready low under writes from the others
+  set_modes(PLAN);
+  post_bursts(5, 1, 1'b1, 3, 8);
+  knobs::pull_req_hold[5] = 1'b1;
+  cycles(20);
+  random_traffic(25);
+  knobs::mode[5] = PLAN;
+  knobs::write_pct = 70;
+  cycles(1200);
+  if (presented_unpulled() > 19) begin
+    board::fail($sformatf("%0d writes granted behind a held pull request, the pull list and its output take 19",
+                          presented_unpulled()));
+  end
+  knobs::pull_req_hold[5] = 1'b0;
+  drain(20000);
+endtask
+
+function automatic int presented_unpulled();
+  int count;
+  count = 0;
+  for (int e = 0; e < ENGINES; e++) begin
+    for (int i = 0; i < board::pulls[e].size(); i++) begin
+      if (board::pulls[e][i].presented) begin
+        count++;
+      end
+    end
+  end
+  return count;
+endfunction
+
+// engines 0 and 1 on hash, engine 2 on qdr0
+task automatic test_fairness();
+  power_up();
+  full_rate();
+  board::overtake_limit = 7;
+  knobs::mode[0] = FIXED;
+  knobs::fixed_target[0] = 3;
+  knobs::mode[1] = FIXED;
+  knobs::fixed_target[1] = 3;
+  knobs::mode[2] = FIXED;
+  knobs::fixed_target[2] = 0;
+  cycles(1500);
+  knobs::stop = 1'b1;
+  drain(4000);
+  $display("hash commands: engine 0 %0d, engine 1 %0d, longest runs %0d and %0d",
+           board::hash_count[0], board::hash_count[1], board::hash_max_run[0], board::hash_max_run[1]);
+  if (board::hash_count[1] * 3 < board::hash_count[0] || board::hash_count[0] * 3 < board::hash_count[1]) begin
+    board::fail("hash grants are not shared between engines 0 and 1");
+  end
+endtask
+
+task automatic post_bursts(int engine, int target, logic write, int count, int length);
+  command c;
+  for (int i = 0; i < count; i++) begin
+    c = single(engine, target, write, length, 32'h1000 * (engine + 1) + 32'(16 * i));
+    plan(c);
+  end
+endtask
+
+function automatic logic all_produced();
+  for (int t = 0; t < TARGETS; t++) begin
+    for (int i = 0; i < board::reads[t].size(); i++) begin
+      if (board::reads[t][i].produced <= int'(board::reads[t][i].cmd.len)) begin
+        return 1'b0;
+      end
+    end
+  end
+  return 1'b1;
+endfunction
+
+task automatic test_stream();
+  longint words_before;
+  longint start;
+  int waited;
+  power_up();
+  full_rate();
+  set_modes(PLAN);
+
+  // pushes gathered behind ready low, then sent with ready held high
+  knobs::push_ready_pct = 0;
+  for (int e = 0; e < ENGINES; e++) begin
+    post_bursts(e, e % 4, 1'b0, 2, 16);
+    post_bursts(e, (e + 1) % 4, 1'b0, 1, 4);
+    post_bursts(e, (e + 2) % 4, 1'b0, 2, 1);
+  end
+  waited = 0;
+  while ((!all_produced() || board::accepted < 8 * 5) && waited < 3000) begin
+    cycles(1);
+    waited++;
+  end
+  cycles(20);
+  words_before = board::pushed[0] + board::pushed[1];
+  start = board::cycle;
+  stream_check = 1'b1;
+  knobs::push_ready_pct = 100;
+  drain(3000);
+  stream_check = 1'b0;
+  $display("stream: %0d words in %0d cycles with push_ready high",
+           board::pushed[0] + board::pushed[1] - words_before, board::cycle - start);
+
+  // pull words back to back with ready held high
+  knobs::pull_stream_check = 1'b1;
+  for (int e = 0; e < ENGINES; e++) begin
+    post_bursts(e, e % 4, 1'b1, 3, 16);
+    post_bursts(e, (e + 3) % 4, 1'b1, 2, 2);
+  end
+  drain(6000);
+  knobs::pull_stream_check = 1'b0;
+
+  // both ready inputs toggling under mixed traffic
+  knobs::push_ready_toggle = 1'b1;
+  knobs::pull_req_ready_pct = 50;
+  random_traffic(30);
+  drain(20000);
+  knobs::push_ready_toggle = 1'b0;
+  knobs::pull_req_ready_pct = 100;
+
+  // overlapping pull bursts from two engines to one target, one of them slow
+  set_modes(PLAN);
+  knobs::pull_data_gap_pct[2] = 60;
+  for (int i = 0; i < 4; i++) begin
+    post_bursts(2, 2, 1'b1, 1, 16);
+    post_bursts(6, 2, 1'b1, 1, 16);
+  end
+  post_bursts(3, 2, 1'b0, 2, 16);
+  drain(6000);
+  knobs::pull_data_gap_pct[2] = 0;
+endtask
+
+// ring registers and counters
+task automatic ring_write(logic [7:0] addr, logic [31:0] data, output logic ok);
+  u_ring.access(1'b1, addr, data, data, ok);
+endtask
+
+task automatic ring_read(logic [7:0] addr, output logic [31:0] data, output logic ok);
+  u_ring.access(1'b0, addr, 32'h0, data, ok);
+endtask
+
+task automatic ring_expect(logic [7:0] addr, logic [31:0] expected, string what);
+  logic [31:0] data;
+  logic [7:0] status;
+  u_ring.transfer(1'b0, addr, 32'h0, data, status);
+  if (status[2:0] !== 3'b001) begin
+    board::fail($sformatf("ring read of %s gave status %s", what, u_ring.status_text(status)));
+  end else if (data !== expected) begin
+    board::fail($sformatf("ring read of %s gave %h, expected %h", what, data, expected));
+  end
+endtask
+
+task automatic ring_check_write(logic [7:0] addr, logic [31:0] data, string what);
+  logic [31:0] rdata;
+  logic [7:0] status;
+  u_ring.transfer(1'b1, addr, data, rdata, status);
+  if (status[2:0] !== 3'b001) begin
+    board::fail($sformatf("ring write of %s gave status %s", what, u_ring.status_text(status)));
+  end
+endtask
+
+function automatic logic [31:0] expected_count(int index);
+  case (index)
+    2, 3, 4, 5: return 32'(board::delivered[index - 2]);
+    6, 7: return 32'(board::pushed[index - 6]);
+    8: return 32'(board::pull_requests);
+    9: return 32'(board::pulled_words);
+    14: return 32'(board::push_errors);
+    15: return 32'(board::push_stalls);
+    default: return 32'hffff_ffff;
+  endcase
+endfunction
+
+task automatic ring_status(logic write, logic [7:0] addr, logic [31:0] data, logic [7:0] expected, string what);
+  logic [31:0] rdata;
+  logic [7:0] status;
+  u_ring.transfer(write, addr, data, rdata, status);
+  if (status[2:0] !== expected[2:0]) begin
+    board::fail($sformatf("ring %s of %s gave status %s, expected %b", write ? "write" : "read", what,
+                          u_ring.status_text(status), expected[2:0]));
+  end
+  if (!write && status[2:1] != 2'b00 && rdata !== 32'h0) begin
+    board::fail($sformatf("ring read of %s with status %b returned %h, not zero", what, status[2:0], rdata));
+  end
+endtask
+
+task automatic test_ring();
+  logic [31:0] data;
+  logic [31:0] total;
+  logic ok;
+  logic [7:0] status [3];
+  logic [31:0] words [3];
+  power_up();
+  cycles(20);
+
+  // reset values and plain accesses
+  ring_expect(REG_ID, 32'h4342_5553, "ID");
+  ring_expect(REG_CTRL, 32'h1, "CTRL after reset");
+  ring_expect(REG_SCRATCH, 32'h0, "SCRATCH after reset");
+  ring_read(REG_PARAM, data, ok);
+  if (!ok || data[31:8] !== {8'd8, 8'd16, 8'd16} || data[7:0] < 8'd12 || data[7:0] > 8'd24) begin
+    board::fail($sformatf("PARAM reads %h", data));
+  end
+  ring_expect(REG_ERR, 32'h0, "ERR after reset");
+  ring_check_write(REG_SCRATCH, 32'hc0de_5a5a, "SCRATCH");
+  ring_expect(REG_SCRATCH, 32'hc0de_5a5a, "SCRATCH");
+  ring_check_write(REG_SCRATCH, 32'h1234_8765, "SCRATCH");
+  ring_expect(REG_SCRATCH, 32'h1234_8765, "SCRATCH after a second write");
+
+  // read-only and missing registers
+  ring_status(1'b1, REG_ID, 32'hffff_ffff, 8'b101, "ID");
+  ring_expect(REG_ID, 32'h4342_5553, "ID after a write");
+  ring_status(1'b1, REG_PARAM, 32'h0, 8'b101, "PARAM");
+  ring_status(1'b0, 8'h05, 32'h0, 8'b101, "address 0x05");
+  ring_status(1'b1, 8'h0f, 32'h1, 8'b101, "address 0x0f");
+  ring_status(1'b0, 8'h20, 32'h0, 8'b101, "address 0x20");
+  ring_status(1'b1, REG_COUNT, 32'h1, 8'b101, "counter 0");
+
+  // other nodes, and a write and a read back to back behind it
+  u_ring.pass_through(7'd0);
+  u_ring.pass_through(7'd2);
+  u_ring.pass_through(7'd127);
+  u_ring.three_frames(32'h7777_1234, status, words);
+  if (status[0][2:0] !== 3'b001 || status[1][2:0] !== 3'b001) begin
+    board::fail($sformatf("back-to-back frames gave status %b and %b", status[0][2:0], status[1][2:0]));
+  end
+  if (words[1] !== 32'h7777_1234) begin
+    board::fail($sformatf("read right behind a write of SCRATCH gave %h", words[1]));
+  end
+  if (status[2][0] !== 1'b0) begin
+    board::fail("a third frame was taken while two were held");
+  end
+
+  // counters clear to zero and then count every event of a traffic run
+  ring_check_write(REG_CTRL, 32'h2, "CTRL clear");
+  ring_expect(REG_CTRL, 32'h0, "CTRL after clear");
+  for (int i = 0; i < 16; i++) begin
+    ring_expect(REG_COUNT + 8'(i), 32'h0, $sformatf("counter %0d after clear", i));
+  end
+  board::clear_counts();
+  ring_check_write(REG_CTRL, 32'h1, "CTRL enable");
+  moderate_pressure();
+  knobs::err_pct = 10;
+  random_traffic(25);
+  drain(20000);
+  cycles(20);
+  ring_check_write(REG_CTRL, 32'h0, "CTRL disable");
+  for (int i = 0; i < 16; i++) begin
+    ring_read(REG_COUNT + 8'(i), data, ok);
+    if (!ok) begin
+      board::fail($sformatf("ring read of counter %0d reported an error", i));
+    end else if (expected_count(i) != 32'hffff_ffff && data !== expected_count(i)) begin
+      board::fail($sformatf("counter %0d is %0d, the testbench counted %0d%s", i, data, expected_count(i),
+                            i == 14 ? $sformatf(" bursts in %0d cycles", board::push_error_cycles)
+                            : i == 15 ? $sformatf(" bus stalls in %0d cycles", board::push_stall_cycles) : ""));
+    end
+    $display("counter %0d: %0d", i, data);
+    if (i == 0) begin
+      total = data;
+    end else if (i == 1) begin
+      total += data;
+      if (total !== 32'(board::accepted)) begin
+        board::fail($sformatf("counters 0 and 1 add to %0d grants, %0d commands were posted", total, board::accepted));
+      end
+    end
+  end
+
+  // sticky push error flags, cleared by writing ones
+  ring_read(REG_ERR, data, ok);
+  if (data !== {28'h0, board::err_targets}) begin
+    board::fail($sformatf("ERR reads %h, failed bursts came from targets %b", data, board::err_targets));
+  end
+  ring_check_write(REG_ERR, data, "ERR");
+  ring_expect(REG_ERR, 32'h0, "ERR after clearing");
+
+  // a core reset sets configuration to its reset values while the ring goes on
+  ring_check_write(REG_SCRATCH, 32'h0bad_f00d, "SCRATCH");
+  ring_check_write(REG_CTRL, 32'h0, "CTRL");
+  core_reset(CORE_RESET_CYCLES, -1);
+  wait_open();
+  ring_expect(REG_SCRATCH, 32'h0, "SCRATCH after a core reset");
+  ring_expect(REG_CTRL, 32'h1, "CTRL after a core reset");
+
+  // a ring reset keeps it
+  ring_check_write(REG_SCRATCH, 32'h600d_cafe, "SCRATCH");
+  ring_reset(RING_RESET_NS);
+  ring_expect(REG_SCRATCH, 32'h600d_cafe, "SCRATCH after a ring reset");
+endtask
+
+// a register access during a core reset comes back with the error status
+task automatic ring_during_core_reset();
+  fork
+    begin
+      core_reset(u_ring.frame_cycles(period_ns, ring_period_ns) + 20, -1);
+    end
+    begin
+      cycles(3);
+      ring_status(1'b0, REG_SCRATCH, 32'h0, 8'b011, "SCRATCH during a core reset");
+    end
+  join
+  wait_open();
+endtask
+
+// each reset in every cycle of a transfer between clocks
+task automatic test_reset_core();
+  power_up();
+  moderate_pressure();
+  for (int phase = 0; phase < 4; phase++) begin
+    random_traffic(20);
+    cycles(150 + $urandom_range(100, 0));
+    core_reset_mid_traffic(phase);
+    drain(20000);
+  end
+  ring_during_core_reset();
+  ring_expect(REG_SCRATCH, 32'h0, "SCRATCH after a ring access in core reset");
+  random_traffic(40);
+  for (int offset = 0; offset < u_ring.frame_cycles(period_ns, ring_period_ns); offset++) begin
+    core_reset_in_ring(1'b1, offset);
+    core_reset_in_ring(1'b0, offset);
+  end
+  drain(20000);
+endtask
+
+// a core reset in each core cycle of a ring write or read
+task automatic core_reset_in_ring(logic write, int offset);
+  logic [31:0] data;
+  logic [31:0] previous;
+  logic [31:0] sent;
+  logic ok;
+  previous = 32'h4444_0000 + 32'(offset);
+  sent = 32'h3333_0000 + 32'(offset);
+  ring_check_write(REG_SCRATCH, previous, "SCRATCH");
+  fork
+    u_ring.access(write, REG_SCRATCH, sent, data, ok);
+    begin
+      cycles(offset);
+      core_reset(CORE_RESET_CYCLES, -1);
+    end
+  join
+  wait_open();
+  if (!write && ok && data !== previous && data !== 32'h0) begin
+    board::fail($sformatf("ring read cut by a core reset at cycle %0d reported good with %h", offset, data));
+  end
+  ring_read(REG_SCRATCH, data, ok);
+  if (!ok) begin
+    board::fail($sformatf("first ring read after a core reset at cycle %0d of a ring access failed", offset));
+  end else if (data !== 32'h0 && !(write && data === sent)) begin
+    board::fail($sformatf("SCRATCH is %h after a core reset at cycle %0d of a ring %s", data, offset,
+                          write ? "write" : "read"));
+  end
+endtask
+
+// a hash read and a qdr read are offered in the first cycle after the release
+task automatic core_reset_mid_traffic(int phase);
+  int waited;
+  knobs::mode[0] = PLAN;
+  knobs::mode[1] = PLAN;
+  waited = 0;
+  while (!(g_engine[0].u_engine.free() && g_engine[1].u_engine.free()) && waited < 500) begin
+    cycles(1);
+    waited++;
+  end
+  core_reset(CORE_RESET_CYCLES, phase);
+  plan(single(0, 3, 1'b0, 1, 32'h0000_0abc));
+  plan(single(1, phase % 3, 1'b0, 2, 32'h0000_0def));
+  wait_open();
+endtask
+
+task automatic ring_reset_sweep(logic write, int offset);
+  logic [31:0] data;
+  logic [31:0] previous;
+  logic [31:0] sent;
+  logic ok;
+  previous = 32'h1111_0000 + 32'(offset);
+  sent = 32'h2222_0000 + 32'(offset);
+  ring_check_write(REG_SCRATCH, previous, "SCRATCH");
+  fork
+    begin
+      u_ring.access(write, REG_SCRATCH, sent, data, ok);
+    end
+    begin
+      cycles(offset);
+      ring_reset(RING_RESET_NS);
+    end
+  join
+  // the first frame after the release
+  ring_read(REG_SCRATCH, data, ok);
+  if (!ok) begin
+    board::fail($sformatf("first ring read after a ring reset at cycle %0d failed", offset));
+  end else if (data !== previous && !(write && data === sent)) begin
+    board::fail($sformatf("SCRATCH is %h after a ring reset at cycle %0d of a %s, expected %h%s",
+                          data, offset, write ? "write" : "read", previous,
+                          write ? $sformatf(" or %h", sent) : ""));
+  end
+endtask
+
+task automatic test_reset_ring();
+  power_up();
+  cycles(100);
+  moderate_pressure();
+  random_traffic(60);
+  for (int offset = 0; offset < u_ring.frame_cycles(period_ns, ring_period_ns); offset++) begin
+    ring_reset_sweep(1'b1, offset);
+    ring_reset_sweep(1'b0, offset);
+  end
+
+  // a frame in the first ring cycle after the release, at several phases of the release
+  for (int shift = 0; shift < 4; shift++) begin
+    ring_check_write(REG_SCRATCH, 32'h7e57_0000 + 32'(shift), "SCRATCH");
+    cycles(shift);
+    ring_reset(RING_RESET_NS);
+    ring_expect(REG_SCRATCH, 32'h7e57_0000 + 32'(shift), "SCRATCH in the first frame after a ring reset");
+  end
+  drain(30000);
+endtask
+
+task automatic test_reset_both();
+  // no reset at power-up, so the start state is whatever the flops hold
+  cycles(30);
+
+  // ring reset alone, frames for other nodes pass without the core
+  #(period_ns * 0.3);
+  ring_reset(RING_RESET_NS);
+  u_ring.pass_through(7'd3);
+
+  // core reset alone
+  core_reset(CORE_RESET_CYCLES, -1);
+  wait_open();
+  moderate_pressure();
+  random_traffic(10);
+  drain(20000);
+  cycles(100);
+  ring_expect(REG_SCRATCH, 32'h0, "SCRATCH after the first core reset");
+  ring_check_write(REG_SCRATCH, 32'h5555_aaaa, "SCRATCH");
+  ring_expect(REG_SCRATCH, 32'h5555_aaaa, "SCRATCH");
+
+  // both together, the ring reset starting in a different core cycle each time
+  for (int phase = 0; phase < 4; phase++) begin
+    random_traffic(15);
+    cycles(100 + $urandom_range(100, 0));
+    fork
+      core_reset_mid_traffic(phase);
+      begin
+        #(period_ns * (1 + phase));
+        ring_reset(RING_RESET_NS);
+      end
+    join
+    drain(20000);
+    cycles(100);
+    ring_expect(REG_SCRATCH, 32'h0, "SCRATCH after both resets");
+  end
+endtask
