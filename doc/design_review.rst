@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Every finding came with a
+failing case worked through the plan, and the plan was fixed before the RTL
+was written. The review of the micro-architecture added findings R11 to R13.
+The last column names the testbench run, by the name that sign-off gives it
+from its arguments (``test=NAME``), or the flow result that covers each
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - With ``push_ready`` captured in a register at its pin, a push output
+       register learns only in cycle k + 1 whether its word went in cycle k,
+       so it can offer a word every other cycle. Each bus then moves 0.5
+       words per cycle, 1.0 in all against the required 1.75, dispatch
+       stalls behind full push buffers, and both workload figures fail.
+       ``pull_req_ready`` has the same limit.
+     - ``push_ready`` and ``pull_req_ready`` act directly on the hold enable of
+       their output registers, within a 6.24 ns budget, with a two-entry
+       skid buffer behind each. Their pins sit beside the push bus pins.
+     - ``test=workload`` (``bench_push_per_cycle``), ``test=stream`` (words back
+       to back with ready held high), port budgets at sign-off
+   * - R2
+     - high
+     - No divided clock or phase reaches the boundary. A coprocessor that
+       divides ``clk_core`` itself can start one core cycle off the block's
+       phase after a core reset, and its ports then get
+       12 - 9.6 - 0.36 = 2.0 ns instead of 14.0 ns. Hash has three wrong
+       phases.
+     - Registered outputs ``phase_half`` and ``phase_qtr`` mark each core cycle
+       that ends on a divided rising edge. The chip aligns the coprocessors'
+       clocks to them, and the coprocessor budgets count from the mean
+       arrival of the divided clocks at the port registers.
+     - every run, since the testbench clocks its coprocessor models from
+       the phase outputs, ``test=latency`` over both phases, and port
+       budgets at sign-off
+   * - R3
+     - high
+     - With one reset synchronizer per domain, ``clk_qtr`` restarts some
+       cycles after the release and the quarter domain is freed later still.
+       A hash read posted in the first cycle after reset is dispatched into
+       a command register still held in reset, never reaches
+       ``hash_cmd_valid`` and leaves its index FIFO entry behind, so every
+       later push goes to the wrong transfer register.
+     - One synchronizer on ``clk_core`` releases the core, half and quarter
+       flops on one edge, timed as a recovery path. ``cmd_ready`` rises only
+       after the first rising edge of ``clk_qtr``.
+     - ``test=reset_core``, a hash read and a qdr read in the first cycle
+       after each reset
+   * - R4
+     - high
+     - Divider gates in the middle of the north band put the divided sinks
+       out of reach of 3.5 ns. The qdr1 push input bank at the southeast is
+       reached through 2.8 mm of trunk, the divider gate, 2.5 mm back down
+       and its own bank gate, 3.7 to 4.9 ns at the slow corner with derate.
+     - Divider gates at the root beside the clock pin, divided trees along
+       the south band and the row channel, at most one gate per sink, and
+       load enables in the divided domains. The budget per sink is 0.4 ns
+       per mm of trunk, 0.55 ns for the gate and 0.7 ns of leaves, 3.3 ns
+       with derate.
+     - tree budget estimated at placement, insertion delay and skew measured
+       after the tree at every corner (skew report)
+   * - R5
+     - medium
+     - Each reset clears handshake data that the other domain still
+       samples. A ring reset in the cycle before the core's write edge
+       clears the held address and data while the request synchronizer
+       still shows 1, so a register takes data that was never sent. A core
+       reset between the acknowledge and the ring node's copy clears the
+       read data, and a separate status synchronizer reports the reset too
+       late, so the frame leaves with good status and zero data.
+     - Address, data and write bit are held in registers without reset. The
+       responder runs on ``clk_core``, is reset by ``rst_ring_n`` alone, and
+       answers during a core reset with the acknowledge and an error bit,
+       which replaces the status synchronizer.
+     - ``test=reset_ring`` and ``test=reset_core``, each reset in every core
+       cycle of a ring read and a ring write
+   * - R6
+     - medium
+     - The pull list is outside every credit loop. A write returns its queue
+       credit at dispatch, before its data moves, so with one engine holding
+       ``pull_req_ready`` low the list must hold every write in flight,
+       4 x ``CQ_DEPTH`` plus the coprocessors' credits. A smaller list drops a
+       pull, and the coprocessor takes the next write's data for the lost
+       one.
+     - A 16-entry pull list with its own credit in the arbiter. A write grant
+       takes one credit, two for a double grant, and the credit returns when
+       the request is issued.
+     - ``test=collide``, one engine holding ``pull_req_ready`` low under mixed
+       writes
+   * - R7
+     - medium
+     - The outline was sized before the queue depth and without taps. At
+       ``CQ_DEPTH`` 24 the queues add about 0.089 mm2 and the taps (about
+       41,600 at 14 um) 0.052 mm2, giving 49% in an outline sized for 46% at
+       depth 16.
+     - ``CQ_DEPTH`` is fixed first and the outline derived from that netlist.
+       Utilization counts cells with taps, and macros, as sign-off counts
+       it, and the instance count excludes taps, fill and decap.
+     - utilization measured at global placement
+   * - R8
+     - low
+     - ``T_push_err`` has no storage. The push buffer holds 32 data bits and
+       the index FIFO entry no error, so an error on a word that waited in
+       the macro is lost.
+     - An error flag per burst beside the index FIFO entry, reported with
+       the burst's last word.
+     - ``test=random,seed=1``, ``test=random,seed=2`` and ``test=ring``, with
+       errors injected on random words
+   * - R9
+     - low
+     - The push reservation is one word short. ``len`` is the burst length
+       minus one, so a single-word read reserved nothing.
+     - Reserve ``len`` + 1 words. Each word is released once, so the free
+       count never exceeds 256.
+     - ``test=workload``, whose single-word reads would drive the free count
+       past 256 and stall dispatch
+   * - R10
+     - low
+     - Port pins are not all on one face. Parts of ``addr1`` and ``csb1`` lie
+       on the east and south faces of the 32x256 macro, and likewise on the
+       32x512, so a 20 um gap between a target's macros held pins of both
+       clocks and their slew-limit drivers.
+     - The gap is 40 um, and the floorplan names the side-face pins and keeps
+       driver room beside them.
+     - macro placement check at floorplan, routing DRC at sign-off
+   * - R11
+     - high
+     - Round-robin alone locks an engine out once credits run short. With
+       the hash queue full, a credit frees once every four cycles, while
+       grants to other targets move the pointer in between. With periodic
+       traffic the pointer stands at the same place at each freed credit,
+       so the engine just after it takes every hash credit and another
+       engine posting to hash is never granted.
+     - A fairness mask per target. An engine granted for a target is not
+       eligible for it again while another engine with a clear bit waits
+       for it, and the mask clears when no waiting engine has a clear bit.
+     - ``test=fairness``
+   * - R12
+     - high
+     - Pull data had no ready. With bursts outstanding to several engines,
+       two engines can send pull data in the same cycle, and the single pull
+       bus has no buffer per engine, so one word is lost or a word of a
+       younger burst is written into the older burst's pull buffer.
+     - ``pull_data_ready`` per engine, from a register, high only for the
+       engine of the oldest issued burst that is not complete.
+     - ``test=stream`` (overlapping pull bursts of two engines, one slow),
+       ``test=collide``
+   * - R13
+     - medium
+     - The responder was cleared asynchronously by the ring reset. Asserted
+       in the cycle of a register write, the reset drops the write enable
+       part way through the cycle, inside the setup window of the
+       configuration bank's clock gates, so part of the register can take
+       the write and part not.
+     - The responder is cleared synchronously from ``rst_ring_n`` through
+       cbus_sync on ``clk_core``, so its enables change on clock edges only.
+       A read is reported as good only when a synchronized ``rst_core_n``
+       shows that no core reset overlapped it.
+     - ``test=reset_ring``, ``test=reset_both``
+
+Three points were left to the design, with no fault found in the plan. A
+core-side counter that samples a half-rate credit must count it once, not once
+per core cycle. A clock-gated command output register must not repeat a
+command when nothing is dispatched. A read that follows a ring write back to
+back needs a longer frame delay than a lone read. The Specification covers all
+three, in its sections Dispatch and Crossings.
+
+Checked with no fault found: the pipeline latency of 5 or 6 cycles (6 or 7
+with the spare stage), the two arbiter searches, credits taken at grant, bus
+0 before bus 1 into one queue, read and write collisions in the macros, the
+stacking of both macro rows in the outline, the pin counts on the north (about
+934) and south (about 492) edges, the SRAM minimum pulse width and period
+against the 6 ns high phase of the divided clocks, the push buffer read after
+the falling edge, and the static IR drop.

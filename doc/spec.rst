@@ -1,0 +1,849 @@
+Specification
+=============
+
+``cbus`` is the command bus and push/pull fabric between the eight packet
+engines and the four coprocessors of the network processor. It is one flat
+sky130hd block with eight dual-port SRAM macros and about 34,000 placed
+instances, clocked at 12.0 ns (83.3 MHz) at the ss_100C_1v60 corner.
+
+Engines post 64-bit split-transaction commands. An arbiter grants up to two of
+them per core cycle onto two command buses, gated by credits, into one
+command queue per target held in flops. A write is dispatched to its
+coprocessor at once, while a pull engine fetches its data from the engine
+into the target's pull buffer, from which the coprocessor is fed in command
+order. A read reserves push buffer space and an index FIFO entry at dispatch.
+The coprocessor pushes the results into the push buffer, and a push
+arbiter returns them over two push buses to the engines' transfer registers.
+Configuration and 16 event counters are reached over the chip's 8-bit
+register ring.
+
+What the ports and registers show is specified in the Interface document.
+This document gives the structure behind it and the derivation of its sizes
+and margins.
+
+
+Units
+-----
+
+===================  =====  ==============  ==============================================================
+Unit                 Count  Clock           Function
+===================  =====  ==============  ==============================================================
+cbus_cmd_port        8      core            command holding register of one engine
+cbus_cmd_arb         1      core            two round-robin grants per cycle, queue and pull credits, fairness masks
+cbus_cmd_bus         1      core            two 8:1 command bus muxes and their bus registers
+cbus_cmd_queue       4      core            command queue of one target in flops, two write ports, one read port
+cbus_pull_engine     1      core            pull list, pull requests, pull data, 32-bit pull bus
+cbus_tgt             4      core, target    dispatch, command port and credits, both buffers of its target
+cbus_tgt_write       4      target          write-length FIFO, pull buffer reads, write-data port and credits
+cbus_tgt_read        4      core, target    push capture, index FIFO, push space, push buffer reads and skid
+cbus_push_arb        1      core            push buffer reads into two push buses
+cbus_csr             1      core            configuration registers and event counters
+cbus_ring_resp       1      core            core-side responder of the ring handshake
+cbus_ring_node       1      ring            8-bit register ring node
+cbus_clkgen          1      core            clock dividers, phase outputs, ring clock mux, reset synchronizers
+cbus_sram_pull       4      core, target    pull buffer wrapper, 512 x 32
+cbus_sram_push       4      target, core    push buffer wrapper, 256 x 32
+cbus_clkgate         many   any             clock gate cell wrapper
+cbus_clkmux          1      any             clock mux cell wrapper
+cbus_sync            many   any             two-stage synchronizer
+cbus_rstsync         2      any             reset synchronizer with test bypass
+===================  =====  ==============  ==============================================================
+
+The parameters are held in ``cbus_pkg``.
+
+=================  =====  ==========================================================
+Parameter          Value  Meaning
+=================  =====  ==========================================================
+CQ_DEPTH           16     command queue entries per target, any value from 12 to 24
+PULL_LIST_DEPTH    16     pull list entries, shared by all targets
+IDX_DEPTH          16     index FIFO entries per target
+CMD_CREDITS        8      coprocessor command credits held after reset, per target
+WR_CREDITS         8      coprocessor write-data credits held after reset, per target
+PULL_WORDS         512    pull buffer words per target
+PUSH_WORDS         256    push buffer words per target
+=================  =====  ==========================================================
+
+``CQ_DEPTH`` is 16 for the first synthesis and is then set in the range 12 to
+24 that brings the placed instance count nearest 34,000. It is the only size
+chosen for area. Every other size follows from the rates and latencies below.
+
+
+Command path
+------------
+
+The command word is given in the Interface document, section Engine command
+port. A queue entry holds command bits 61:0 followed by the 3-bit engine
+number, 65 bits in all. The target bits are dropped, since every queue
+belongs to one target.
+
+Pipeline
+~~~~~~~~
+
+Each stage starts and ends in registers. The cycles below are core cycles for
+a command with no contention, numbered from the cycle in which the engine port
+takes it.
+
+=====  ==========================================================================
+Cycle  Stage
+=====  ==========================================================================
+0      ``cmd_valid`` and ``cmd_ready`` are high, and the holding register loads
+1      the arbiter turns the registered requests into registered grants and updates the credits
+2      the bus muxes copy the granted holding registers into the two bus registers
+3      the queue entry is written, and a write also enters the pull list
+4      the head is valid, and dispatch checks it against the credits, push space and index FIFO
+5      ``T_cmd_valid`` is high if cycle 4 ended on a target edge, else dispatch happens now
+6      ``T_cmd_valid`` is high after a dispatch in cycle 5
+=====  ==========================================================================
+
+Every check at dispatch uses registers only. Dispatch happens in a core cycle
+that ends on a rising edge of the target's clock, and the command output
+register loads at that edge. For a half-rate target ``T_cmd_valid`` is
+therefore high from cycle 5 or cycle 6. The required bound of 7 cycles leaves
+one spare stage, kept for a second bus register in case the grant fan-out
+across the block needs one. For hash, dispatch can wait up to three cycles for
+its edge, and the command appears from cycle 5 to 8.
+
+The holding register is read by the bus mux in cycle 2 and is free from cycle
+3, so one engine can post a command every three cycles at most.
+
+Arbiter
+~~~~~~~
+
+The arbiter sees a request from every engine whose holding register is full
+and that was not granted in the previous cycle. An engine is eligible when its
+target has a queue credit, when for a write the pull list has a credit, and
+when the target's fairness mask does not hold it back.
+
+Two searches run in parallel. Bus 0 looks upward from the round-robin pointer
+and bus 1 downward from the position just below it, both wrapping, so they
+pick the same engine only when one engine alone is eligible. The bus 1 pick is
+dropped in the same cycle in these cases:
+
+* both searches picked the same engine,
+* both picked one target and its queue credit is below two,
+* both picked writes and the pull credit is below two.
+
+After a bus 0 grant the pointer moves to the engine after the one granted.
+
+Queue credits count free entries per target. They start at ``CQ_DEPTH``, drop
+by one for each grant and rise by one when the target's queue is popped, so a
+grant never writes a full queue. The pull credit starts at 16, drops by one
+for each write grant and rises by one when a pull request is issued, so the
+pull list never overflows. The credit update, including its compare against
+one and two, is done within the grant cycle. The counters keep the flags
+"at least one" and "at least two" as registers beside the count, so that the
+grants only drive the final select.
+
+Round-robin alone can lock an engine out once credits run short. With a
+target's queue full, a credit frees in one cycle and the engine that the
+searches reach first takes it, and the engines near the pointer can take every
+freed credit while one far from it never sees one. Each target therefore has a
+registered fairness mask of eight bits. An engine granted for the target sets
+its bit. An engine whose bit is set is not eligible for the target while
+another engine that requests the target has a clear bit. When no requesting
+engine of the target has a clear bit after the cycle's grants, the mask
+clears. Within one mask round every engine is granted at most once for the
+target, and the round cannot end while an engine with a clear bit still
+waits. An engine that keeps requesting a target is therefore granted after at
+most 7 other grants of that target when its bit is clear, and at most 14 when
+it was already granted in the current round.
+
+Command queues
+~~~~~~~~~~~~~~
+
+Each queue is a ring of ``CQ_DEPTH`` entries in flops, with one-hot write and
+read pointers. Bus 0 writes at the write pointer and bus 1 at the next entry
+when both write one queue, so bus 0's command is ahead. The head is the entry
+at the read pointer and comes from registers. Entry banks are clock-gated.
+Because the queue holds one target's commands in grant order and dispatch
+reads only its head, a target receives its commands in grant order.
+
+Dispatch
+~~~~~~~~
+
+``tgt_edge[t]`` is high in each core cycle that ends on a rising edge of
+target t's clock. In such a cycle the head of queue t is dispatched when:
+
+* the head is valid,
+* the command credit count is at least one,
+* for a read, the push buffer has ``len`` + 1 unreserved words and the index
+  FIFO has a free entry,
+* for a write, the write-length FIFO has a free entry.
+
+The target's command registers then load at the edge and the queue pops,
+which returns one queue credit to the arbiter. ``T_cmd_valid`` is loaded at
+every target edge, so it is high for exactly one target cycle per dispatch,
+while the fields load only on dispatch. Writes are dispatched without waiting
+for their data.
+
+``T_cmd_credit`` is captured in a register on the target clock at each target
+edge. The core-side command credit counter adds a captured credit only in the
+``tgt_edge`` cycle, when the capture register is about to change, so a credit
+that stays in the register for two or four core cycles is counted once. The
+write-data credits are counted on the target clock beside the write-data
+port.
+
+
+Write path
+----------
+
+Pull list
+~~~~~~~~~
+
+A granted write enters the pull list in cycle 3, bus 0 first, as
+{target, engine, xfer, len, ctx}. The list has 16 entries and keeps grant order
+across all targets. Without the pull credit, a write would give its queue
+credit back at dispatch, before its data moved, and with one engine holding
+``pull_req_ready`` low the list would need room for every write in flight (four
+queues and the coprocessors' credits). The pull credit puts the list inside
+its own credit loop instead.
+
+The head of the list is issued when its target's pull buffer has room for
+``len`` + 1 words, the outstanding-burst list (8 entries) has room and the
+request skid has room. Room is kept as a free count per target, reduced at
+issue and increased by one for every change of the pull buffer read pointer
+that the target side returns, which moves by at most one word per core cycle.
+An issue comes off the count one cycle late, to keep the adder off the issue
+path, so in the cycle after an issue its target takes another request only
+with 32 words free.
+Issue writes the request into a two-entry skid buffer and returns the pull
+credit. The skid feeds the request output register, whose hold enable the
+``pull_req_ready`` pin drives directly, so one request per cycle moves while
+the engine is ready.
+
+Pull data
+~~~~~~~~~
+
+Issued bursts are kept in an outstanding-burst list in issue order. Only the
+engine of the oldest burst whose words are not all in gets
+``pull_data_ready``, so the words on the pull bus always belong to that
+burst and need no tag. A design in which engines sent pull data unasked would
+need a buffer per engine and an order rule between them. The ready register
+moves to the engine of the next outstanding burst in the cycle after the
+burst's last word is taken, so the pull bus has no idle cycle between bursts.
+A burst counts as outstanding from its issue, which can be before the engine
+has taken its request.
+
+A taken word goes from its pin capture register to the 32-bit pull bus
+register and is written into the target's pull buffer at the target's write
+pointer on ``clk_core``. Space was reserved at issue, so nothing after the pin
+can stall. The count of words written, which the target side compares
+against, is updated on the edge at which the macro takes the write.
+
+Write data
+~~~~~~~~~~
+
+At dispatch the length of a write enters the target's write-length FIFO of 16
+entries. The target side reads the pull buffer on the target clock and sends
+the words of the dispatched writes in command order, one per target cycle
+while it holds a write-data credit, with ``T_wr_last`` on each burst's last
+word. A word is read only at a target edge later than the edge at which it
+was written, which is at least one core cycle later, so a read and a write of
+one address never meet on one edge. The words read are returned to
+the pull engine as the pull buffer read pointer.
+
+Because pull requests are issued in grant order and the coprocessor drains
+its pull buffer in command order, which is the same order for one target, the
+data of one target's writes always arrives in the order that the coprocessor
+wants it.
+
+
+Read path
+---------
+
+Push reservation and index FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read reserves ``len`` + 1 words of its target's push buffer and one index
+FIFO entry at dispatch, so no coprocessor push is ever refused. The free count
+starts at 256 and never exceeds it. The index FIFO entry holds the engine,
+xfer, len and ctx of the burst, and the burst's error flag. The coprocessor
+returns read data in command order, so the entries need no tag.
+
+Pushed words are captured on the target clock and written into the push
+buffer at the next target edge. ``T_push_err`` on any word sets the flag of
+the burst that the word belongs to, which is kept in the target domain and
+cleared when its entry is handed out again. A burst is complete when its last
+word has been written, and only complete bursts are offered to the push
+arbiter, so a bus never waits on a slow coprocessor in the middle of a burst.
+
+The core side reads the push buffer on ``clk_core`` into a skid of three
+words, whose entries are the capture registers of ``dout1`` and are placed
+against the macro's pins. A read is issued whenever a written word is waiting
+and the skid has room for it, counting the read in flight, so one word per
+core cycle can leave. The macro gives its read data after the falling edge and
+the skid entry loads at the next rising edge. A reservation comes off the free
+count one cycle after its dispatch, which keeps the adder off the dispatch
+path, and the count is exact again by the next target edge. A word's space is
+returned one cycle after it leaves the skid, which keeps ``push_ready`` out of
+the counter, and an index FIFO entry is released when its last word enters a
+push output register.
+
+Push arbiter
+~~~~~~~~~~~~
+
+Each of the two push buses carries one burst at a time, word after word, and
+each target is served by at most one bus at a time. A free bus takes a target
+whose oldest burst is complete and whose skid holds a word, round-robin over
+the targets from a pointer that moves past each target started, and both
+buses can start bursts of two different targets in one cycle. Bus 0 chooses
+first, unless its word did not move in the previous cycle while that of bus 1
+did, and then bus 1 chooses first, so that an engine that is not ready does not
+hold a target back from the bus that is moving.
+
+The output register of a bus holds the engine, ``push_xfer`` as xfer plus the
+word number modulo 128, ctx, the last and error bits and the data. It loads a
+new word when it is empty or when ``push_ready`` of its engine on that bus is
+high, since that pin acts directly on the hold enable. A registered ready
+would let the register move a word only every other cycle and halve each bus.
+
+
+Throughput
+----------
+
+Each coprocessor takes one command and pushes one word per cycle of its own
+clock. The three half-rate targets each take 0.5 commands per core cycle and
+hash takes 0.25, so with all four busy on single-word reads the fabric must
+carry 3 x 0.5 + 0.25 = 1.75 commands and 1.75 pushed words per core cycle.
+
+============================  ===================  ==============
+Stage                         Capacity per cycle   Needed
+============================  ===================  ==============
+engine ports                  8 / 3 = 2.67         1.75
+arbiter and command buses     2                    1.75
+queue writes                  2 per target         0.5 per target
+dispatch                      0.5 or 0.25          0.5 or 0.25
+core-side push buffer reads   1 per target         0.5 per target
+push buses                    2                    1.75
+============================  ===================  ==============
+
+The command buses and push buses run at 87.5% of their capacity. The push
+buses reach it only because a bus moves a word in every cycle that its engine
+is ready and starts the next burst without an idle cycle. An idle cycle after
+each single-word burst would cap each bus at 0.5 words per cycle. Because only
+complete bursts are started, a long burst also moves at one word per cycle and
+does not hold a bus at the coprocessor's own rate.
+
+Each engine port holds one command, so an engine whose command waits for a
+full queue offers nothing to the other targets. The sustained rate is reached
+when the offered load per target is at least its coprocessor's rate, for
+example with two engines posting to each target.
+
+The figures ``bench_cmd_per_cycle`` and ``bench_push_per_cycle`` are measured by
+the testbench run ``test=workload``, which counts the commands presented at
+the coprocessor ports and the words moved on the push buses over a window of a
+whole number of ``clk_qtr`` periods after the queues have filled. Each must be
+at least 1.75. ``bench_cmd_latency_half`` comes from ``test=latency`` alone, takes the
+worse of the two ``clk_half`` phases and must be at most 7.
+
+
+Buffer sizes
+------------
+
+Index FIFO
+~~~~~~~~~~
+
+Let L be a coprocessor's read latency, in target cycles from the edge at
+which it takes a read command to the edge from which it drives the first
+word. For single-word reads at one per target cycle, an index FIFO entry is
+held for the following target cycles, counted from the dispatch edge:
+
+==========================================================  =============
+Step                                                        Target cycles
+==========================================================  =============
+command register to the coprocessor                         1
+coprocessor read latency                                    L
+push capture register                                       1
+push buffer write                                           1
+core-side read, skid and push output register (3 core)      1.5 at most
+release seen by the next dispatch edge                      0.5 at most
+**Total**                                                   **L + 5**
+==========================================================  =============
+
+With one dispatch per target cycle, L + 5 entries are in use, so 16 entries
+keep full rate for L + 5 <= 16, that is up to L = 11 target cycles (264 ns on
+``clk_half``). A longer latency lowers the read rate to 16 / (L + 5) commands
+per target cycle. Any stage added to the push path lowers the limit by one.
+On ``clk_qtr`` the three core cycles take 0.75 of a target cycle, and the
+total is the same. Bursts longer than one word hold an entry for more cycles
+but need fewer entries, since a target pushes one word per cycle.
+
+Push and pull buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+The index FIFO of a target holds 16 reads of up to 16 words, 256 words in
+all, which is the size of the push buffer, so with long bursts the push space
+and the index FIFO run out together. The same space holds the words of
+engines that keep ``push_ready`` low, until dispatch of reads to that target
+stops. The 512-word pull buffer holds 32 bursts of 16 words between the pull
+bus, which fills it at up to one word per core cycle, and the coprocessor,
+which drains it at one word per target cycle.
+
+Credits
+~~~~~~~
+
+Let c be the number of target cycles from the edge at which a coprocessor
+takes a command to the edge from which it drives ``T_cmd_credit`` for it. A
+command credit used at dispatch edge 0 is taken by the coprocessor at edge 1,
+driven from edge 1 + c, captured at edge 2 + c, added to the count at edge
+3 + c and used again for the dispatch at edge 4 + c. The 8 command credits
+therefore sustain one command per target cycle for c <= 4.
+
+A write-data credit is used when the pull buffer read is issued at edge 0. The
+word is presented from edge 1 and taken by the coprocessor at edge 2, which
+drives ``T_wr_credit`` from edge 2 + c. The credit is captured at edge 3 + c,
+counted at edge 4 + c and used again at edge 5 + c, so the 8 write-data
+credits sustain one word per target cycle for c <= 3.
+
+Command queue
+~~~~~~~~~~~~~
+
+A queue credit returns one cycle after its pop, and a command granted in cycle
+1 can be dispatched from cycle 4. A half-rate target drains one entry every
+two cycles, so three entries would keep it busy. The queue depth of 12 to 24
+entries absorbs bursts of commands from all eight engines, and its exact value
+is set for area.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 18 14
+
+   * - Instance
+     - Macro
+     - Port 0 (write)
+     - Port 1 (read)
+     - Orientation
+   * - pull buffer, one per target
+     - sky130_sram_2kbyte_1rw1r_32x512_8, 683.1 x 416.5 um
+     - clk_core, from the pull bus
+     - target clock, to the write-data port
+     - MX, port 0 faces north
+   * - push buffer, one per target
+     - sky130_sram_1kbyte_1rw1r_32x256_8, 479.8 x 397.5 um
+     - target clock, from the coprocessor
+     - clk_core, to the push arbiter
+     - R0, port 0 faces south
+
+Port 0 of each macro is used only for writes (``web0`` tied low, full mask),
+and port 1 only for reads. The macros register their inputs on the rising
+edge and drive read data after the falling edge. The typical model gives
+0.34 to 0.48 ns from the falling edge to ``dout1`` for the 32x256 macro and
+0.38 to 0.53 ns for the 32x512. A core-side push buffer read therefore has
+6 ns from the falling edge to its capture register, less the derated macro
+delay and the uncertainty. A target-side pull buffer read has the 18 ns from
+the falling edge of ``clk_half`` (42 ns on ``clk_qtr``) to the next rising edge.
+The minimum period (1.8 and 2.0 ns) and minimum pulse width (0.9 and 1.0 ns)
+are far inside the 6 ns high phase of the divided clocks.
+
+A read and a write of one address are never issued on one edge, because each
+read side only reads words whose write completed one core cycle earlier.
+
+The macros have typical Liberty only. Every figure that involves them is an
+estimate, and sign-off derates them by 10%. Their address and mask pins carry
+a 0.04 ns slew limit that no cell of the library meets. It is listed as a
+macro pin exception with that reason.
+
+
+Clocks
+------
+
+================  ========================================  =========  ===============================================
+Clock             Source                                    Period     Sinks
+================  ========================================  =========  ===============================================
+clk_core          port ``clk_core``, southwest corner       12.0 ns    core logic, pull buffer port 0, push buffer port 1
+clk_half          clock gate in cbus_clkgen                 24.0 ns    targets 0 to 2 and their macro ports
+clk_qtr           clock gate in cbus_clkgen                 48.0 ns    target 3 and its macro ports
+clk_ring          port ``clk_ring``, west edge              50.0 ns    ring node
+scan_clk          port ``clk_core`` in shift mode           40.0 ns    every flop
+================  ========================================  =========  ===============================================
+
+The divided clocks are gated copies of ``clk_core`` made by
+``sky130_fd_sc_hd__sdlclkp`` cells behind cbus_clkgate. They are declared as
+generated clocks with ``-edges {1 2 5}`` and ``-edges {1 2 9}`` on the gate
+outputs, so their high phase is 6 ns and their rising edges coincide with
+rising edges of ``clk_core``. A 2-bit phase counter in the core domain makes
+the registered enables ``phase_half`` and ``phase_qtr``, which are also the
+block's phase outputs. The gate's latch is transparent while ``clk_core`` is
+low, so an enable that is high in the core cycle that ends on edge k lets edge
+k through. ``phase_half`` is high in each core cycle that ends on a rising edge
+of ``clk_half``, and ``phase_qtr`` likewise for ``clk_qtr``. The per-target
+strobe ``tgt_edge`` is ``phase_half`` for targets 0 to 2 and ``phase_qtr`` for
+target 3.
+
+All three synchronous clocks come from one root and the tree balances them,
+so every path between the three rates is timed at one core period, with no
+false path, clock group or multicycle path between them. Core-domain register
+banks with an enable are clock-gated through cbus_clkgate. In the divided
+domains register banks use load enables, so that no sink has two gates in
+its clock path.
+
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer on the clock of the domain that they clear. In
+``test_mode`` each cbus_rstsync passes its raw input, so that the reset pins
+control the flops during scan.
+
+===========================  ============  =====================  ==============================================================
+Synchronizer                 Input         Clock                  Output and use
+===========================  ============  =====================  ==============================================================
+cbus_rstsync, core           rst_core_n    clk_core               ``core_rst_n``: core, half and quarter flops, phase counter, and the csr as a synchronous clear
+cbus_rstsync, ring           rst_ring_n    ring clock             ``ring_rst_n``: ring node
+cbus_sync, responder clear   rst_ring_n    clk_core               ``resp_clear_n``: the responder, as a synchronous clear
+cbus_sync, core state        core_rst_n    clk_core               ``core_up``: the responder's view of the core
+===========================  ============  =====================  ==============================================================
+
+The half and quarter domains have no reset of their own, since their clocks
+derive from ``clk_core``. One synchronizer on ``clk_core`` releases the core,
+half and quarter flops at the same edge R, and the release reaches the divided
+flops as a timed recovery path to edge R + 2. With a synchronizer per domain,
+``clk_qtr`` would restart some cycles after the release and its own
+synchronizer would free the quarter domain later still, so a hash read posted
+in the first cycle after reset would be dispatched into a command register
+still held in reset and leave an index FIFO entry behind.
+
+While ``core_rst_n`` is low the phase counter, both phase outputs and the
+register ``open`` are 0, so the divided clocks stay low. No divided rising
+edge follows the assertion, except one on whose enable the gate's latch had
+already closed, and a high phase that has begun completes. The counter runs
+from edge R:
+
+============  ===========  ==========  ====  ==========================================
+Core cycle n  phase_half   phase_qtr   open  Rising edge at the end of the cycle
+============  ===========  ==========  ====  ==========================================
+0             0            0           0     clk_core
+1             1            1           0     clk_core, clk_half, clk_qtr (edge R + 2)
+2             0            0           1     clk_core
+3             1            0           1     clk_core, clk_half
+4             0            0           1     clk_core
+5             1            1           1     clk_core, clk_half, clk_qtr
+============  ===========  ==========  ====  ==========================================
+
+Core cycle n runs from edge R + n to R + n + 1, and from cycle 2 on the
+pattern repeats every four cycles. ``open`` rises at the first edge of
+``clk_qtr`` and lets ``cmd_ready`` rise from edge R + 3, so no command reaches
+a target that is still in reset.
+
+The configuration and counter registers are cleared synchronously while
+``core_rst_n`` is low, with their bank gates held open, so they need no reset
+pin and hold their reset values from the first or second edge after
+``rst_core_n`` falls. A synchronous clear also works from a random start state
+in simulation, where no edge of the reset may be seen.
+
+A core reset alone clears all traffic and the configuration and stops the
+divided clocks, while the ring node and the responder keep running. The
+responder answers a request during a core reset with the acknowledge and the
+error bit, so the ring never waits for the core. A read is acknowledged as
+good only when ``core_up`` shows that no core reset overlapped it, because a
+core reset between the register read and the ring node's copy would otherwise
+send zero data with good status.
+
+A ring reset alone clears the ring node at once, and the responder from the
+second or third ``clk_core`` edge after ``rst_ring_n`` falls until the second or
+third edge after it rises. The configuration, which lives in the core domain,
+keeps its values. The responder is cleared synchronously so that its write
+enable changes only on clock edges. An asynchronous clear could drop the
+enable within a cycle of a register write, inside the setup window of the
+register bank's clock gate, and leave part of the register written. The
+address, data and write bit are held by the ring node in registers without
+reset, so a write that a ring reset cuts is either done with the sent data or
+not at all. After the release the ring node drops input bytes until
+``ring_in_valid`` has been low once, so that a frame cut by the release is
+discarded whole.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+==========  ==========================  ==============================================================
+Reset       Minimum low time            Set by
+==========  ==========================  ==============================================================
+rst_core_n  8 clk_core periods (96 ns)  two periods of the hash coprocessor's 48 ns clock
+rst_ring_n  1 clk_ring period (50 ns)   three clk_core periods for the responder clear, rounded up
+==========  ==========================  ==============================================================
+
+The block alone needs two ``clk_core`` periods of ``rst_core_n``. The
+asynchronous clear acts at once, the synchronous clear of the csr needs one
+edge while ``core_rst_n`` is low, and ``core_rst_n`` stays low for at least two
+edges after ``rst_core_n`` rises, which ``core_up`` samples reliably. The chip
+resets the coprocessors with the same pin, and the hash unit runs on a 48 ns
+clock, so the reset lasts two of its periods, 8 core periods, to let a
+coprocessor that synchronizes the reset on its own clock see it at two edges.
+
+The ring node clears asynchronously and needs no edge of ``rst_ring_n``. The
+responder clear must be sampled low at least once by its synchronizer from
+any start state and phase. The first stage samples a low level reliably at
+the second ``clk_core`` edge after the fall, so the pulse must last two core
+periods plus the sampling window. Three periods (36 ns) are taken, and one
+ring period covers them. The handshake needs no more, because the responder
+has dropped its acknowledge and seen the request low within four core edges
+of the fall, and the ring node cannot raise a new request until five ring
+edges after the rise.
+
+
+Crossings
+---------
+
+==========================================  ==============================================================
+Crossing                                    Scheme
+==========================================  ==============================================================
+ring node to core registers                 four-phase request and acknowledge through cbus_sync, payload held stable
+``rst_core_n``, ``rst_ring_n``              reset synchronizers
+``core_rst_n`` seen by the responder        cbus_sync on ``clk_core``
+core, half and quarter                      synchronous, timed paths, no synchronizer
+==========================================  ==============================================================
+
+The ring node keeps a table of two entries. An entry is taken at the header
+of a frame for this node and freed when that frame's status byte leaves, and
+the entries are served in order. The node raises the request level with the
+write bit, address and data loaded into registers without reset, which do not
+change until the acknowledge has been seen. The responder sees the request
+through cbus_sync and does the access in one ``clk_core`` cycle, writing the
+register or loading the read value into its own data register. It does not
+issue a write while ``core_up`` is low. It then waits three more cycles and
+raises the acknowledge with the status, setting the error bit if ``core_up``
+was low in any of the four cycles. A core reset asserted before the access
+reaches ``core_up`` within three edges, so an access that overlapped a core
+reset is always reported, and a read with error returns zero. The ring node
+sees the acknowledge through cbus_sync, copies the read data and status and
+drops the request, and the responder drops the acknowledge in the cycle after
+it sees the request low.
+
+Frame delay
+~~~~~~~~~~~
+
+The node delays every byte by D ring cycles, from the input register through
+D - 1 delay stages to the output register, so that a read across the
+handshake finishes before its data bytes leave. Let the header be captured at
+ring edge h, with Tr = 50 ns and Tc = 12 ns. A two-stage synchronizer shows a
+level change after the second destination edge following it, or the third
+when the first edge falls in its sampling window. The delays of the request
+and acknowledge crossings, from the launching clock pin to the synchronizer
+input, are dq and da.
+
+1. A read's entry is ready at edge h + 2, after its address byte, and its
+   request rises at h + 3. A write's entry is ready at h + 6 and its request
+   rises at h + 7.
+2. From a request rising at ring edge a, the responder sees it after at most
+   three core edges, accesses at the fourth and raises the acknowledge at the
+   seventh, by a + dq + 7 Tc = a + 84 ns + dq. With dq + da below 16 ns the
+   acknowledge reaches the ring side before edge a + 2. Counting that edge as
+   lost, the ring side sees it after a + 4 and captures the response at
+   a + 5, where the request falls.
+3. The responder sees the request low after at most three core edges and drops
+   the acknowledge at the fourth, by a + 5 + 48 ns + dq + da, which can pass
+   edge a + 6. Counting the next ring edge as lost, the ring side sees the
+   acknowledge low after a + 9 and can raise the next request at a + 10.
+4. Byte 2 of a frame is loaded into the output register at edge h + 2 + D
+   from its table entry, so the response must be captured by h + 1 + D and
+   the request must rise by h + D - 4.
+5. A lone read needs D >= 7. A read whose header follows a write's by 7
+   cycles raises its request 10 cycles after the write's, at its own h + 10,
+   so it needs D >= 14. D is 14.
+6. With D = 14 an entry is free again 20 cycles after its header, so with two
+   entries every served frame has the frame two ahead of it at least 20
+   cycles earlier. By induction every served frame raises its request by
+   h + 10. Either its own entry is ready (h + 3 or h + 7), or the previous
+   request rose by h - 7 + 10 and this one rises 10 cycles later, or the
+   previous one was itself late, and then the frame two ahead rose by
+   h - 20 + 10 and this one by h - 20 + 30 = h + 10.
+
+The bound dq + da < 16 ns holds with 3.5 ns of clock tree difference on each
+crossing when the request and acknowledge datapaths are held to 4.0 ns. The
+responder and its synchronizers are therefore placed beside the ring node in
+the west margin.
+
+==============================================================  ===============  ==============================================
+Path                                                            Limit            Reason
+==============================================================  ===============  ==============================================
+ring node request register to the request synchronizer          4.0 ns, data     dq + da below 16 ns
+responder acknowledge register to the acknowledge synchronizer  4.0 ns, data     dq + da below 16 ns
+request fields to every ``clk_core`` register and gate enable   12.0 ns, data    sampled two or more core edges after the request is seen
+responder read data and status to the ring node's table         12.0 ns, data    captured two or more ring edges after the acknowledge
+``rst_ring_n`` to the responder clear synchronizer              asynchronous     synchronizer
+==============================================================  ===============  ==============================================
+
+
+Register ring
+-------------
+
+The frame format and the register map are given in the Interface document,
+section Register ring. The counters count one event per cycle and source and
+wrap at 32 bits.
+
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
+are 1, every clock gate is open through its SCE pin, the ring domain is
+clocked from ``clk_core`` through cbus_clkmux, every cbus_rstsync passes its
+raw reset input, and all flops shift on ``scan_clk`` at 40 ns. There are 16
+scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. They are declared in
+the RTL with the outputs tied low until the chains are stitched after
+placement, by location. The ring-domain flops form a chain of their own. The
+macros are not part of any chain.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.6 times as wide as it is tall, at 46%
+utilization. Utilization is the area of standard cells, taps included, and
+macros over the core area, measured at global placement. The instance count
+excludes taps, fill and decap.
+
+==================================================  ==============
+Item                                                Area
+==================================================  ==============
+four 32x512 macros, 4 x 683.1 x 416.5 um            1.138 mm2
+four 32x256 macros, 4 x 479.8 x 397.5 um            0.763 mm2
+standard cells, about 34,000 instances              0.44 mm2
+taps                                                0.05 mm2
+**Total**                                           **2.391 mm2**
+==================================================  ==============
+
+At 46% the core is 2.391 / 0.46 = 5.20 mm2. With a width of 1.6 times the
+height, the height is the square root of 5.20 / 1.6, 1.80 mm, and the width
+2.88 mm, so the core is near 2,880 x 1,800 um. These figures rest on the
+planned cell area. The outline is derived again from the netlist once
+``CQ_DEPTH`` is fixed, and frozen at RTL freeze. At ``CQ_DEPTH`` 24 the queues
+add about 0.089 mm2, which would give 49% in the outline above.
+
+Regions
+~~~~~~~
+
+Commands enter from the engines on the north edge and leave to the
+coprocessors on the south edge, so the macros sit in two rows along the south
+and the logic fills the north band.
+
+=====================  ==============  =============================================================
+Region                 Height, width   Content
+=====================  ==============  =============================================================
+south band             60 um           coprocessor port registers of each target, below its macros
+row A                  416.5 um        qdr0 in the west, qdr1 in the east
+channel                100 um          cbus_tgt core-side logic and the push buffer capture registers of row A
+row B                  416.5 um        dram in the west, hash in the east, in the same columns as row A
+north band             about 800 um    ports, arbiter, buses, queues in target order west to east, pull engine, push arbiter, csr
+west margin            140 um          clock trunk, ring node, routes of dram to the south edge
+east margin            140 um          routes of hash to the south edge
+middle column          120 um or more  routes between the two pairs of each row
+=====================  ==============  =============================================================
+
+Each target has its pull buffer and push buffer side by side, 40 um apart. The
+east pair mirrors the west one, so the pull buffers stand at the outer edges
+and the push buffers face each other across the middle column. The heights add
+up to 60 + 416.5 + 100 + 416.5 = 993 um below the north band, which leaves
+about 800 um of the 1,800 um for it. Across, a pair takes 683.1 + 40 + 479.8 =
+1,203 um, so two pairs and the two 140 um margins take 2,686 um, and the
+middle column gets the rest of the core width, about 170 um. Every channel is
+wider than 14 um so that its rows get taps, and each macro is moved up by
+routing pitches until its top edge lies just above a global routing grid line,
+which avoids overflow along the macro edges.
+
+Each port of a macro has most of its pins on one face, but a few lie on the
+side faces and near a corner of the other face (``addr1[1:3]`` and ``csb1`` on
+the east face of the 32x256 macro, ``addr1[4:7]`` on its south face, and the
+like on the 32x512). The 40 um gap between a target's two macros leaves room
+for those pins and the drivers that their slew limit needs beside the other
+macro's port 0 pins. Macros are placed by script against the core edges and
+channels and found by their master names.
+
+Pins
+~~~~
+
+Engine e's command and pull data pins take the e-th eighth of the north edge
+from the west, leaving a 240 um stretch at the middle for the pull request,
+push bus and ready pins. The coprocessor pins are on the south edge, each
+target's below its own macros, and row B's targets reach it through the outer
+margins. The phase outputs sit at the middle of the south edge. ``clk_core``,
+``rst_core_n``, ``test_mode`` and ``scan_en`` are on the west edge within 40 um
+of the southwest corner, the scan pins along the macro rows, and the ring pins,
+``clk_ring`` and ``rst_ring_n`` just above row B. Pins use met2 on the north and
+south edges and met3 on the west edge. The north edge holds about 934 pins and
+the south edge about 492.
+
+Power
+~~~~~
+
+Signals route on met1 to met4. The grid has met1 rails, met4 straps, and met5
+straps that carry the chip's supplies and hold the block's power pins. Each
+macro's met4 ring is joined from met5. Static IR drop is held to 3% per rail
+with 5 mW per macro.
+
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, and the engine registers line the
+north edge 1.8 mm away, with the farthest sink about 4.7 mm away in Manhattan
+distance. The divider gates of cbus_clkgen sit at the root beside the pin.
+The buffered ``clk_core`` trunk, on met3 and met4, runs up the west margin and
+along the north band. The divided trees run east along the south band and the
+row channel to the macros and the south port registers, and are padded to the
+core tree's latency at the sinks that exchange data with the core domain.
+
+At the slow corner a clkbuf_16 driving about 1.2 mm of met4 (0.18 pF) takes
+about 0.4 ns, which gives the budget per sink:
+
+=============================================  ==========
+Part                                           Delay
+=============================================  ==========
+trunk, 0.4 ns per mm over 4.7 mm               1.9 ns
+one clock gate (bank gate or divider)          0.55 ns
+leaf tree                                      0.7 ns
+**Sum**                                        **3.15 ns**
+with 5% derate                                 3.3 ns
+=============================================  ==========
+
+The limit is 3.5 ns from the clock pin to every flop and macro clock pin,
+divided clocks included. No sink has more than one gate in its path, since
+divided-domain banks use load enables. Skew must stay under 0.6 ns within each
+domain and between core and divided sinks that capture on a shared edge, and
+the skew report covers every crossing path. These delays are estimated at
+placement and measured after the tree is built.
+
+
+Timing budgets
+--------------
+
+=====================================================  ======================================================
+Path                                                   Budget at ss, 12 ns
+=====================================================  ======================================================
+engine input pin to its capture register               12 - 5.4 - 0.36 = 6.24 ns, less setup and skew
+register to ``cmd_ready`` and pull outputs             6.24 ns
+register to push and phase outputs                     12 - 6.0 - 0.36 = 5.64 ns
+``push_ready``, ``pull_req_ready`` to hold enables     6.24 ns, less setup
+registered requests to registered grants               one cycle, with scan flop, 5% derate and 0.36 ns uncertainty
+grant to bus register across the block                 one cycle
+push buffer ``dout1`` to capture register              6 ns from the falling edge, less the derated macro delay
+coprocessor pin to register                            24 - 9.6 - 0.36 = 14.0 ns (half), 48 - 19.2 - 0.36 = 28.4 ns (quarter)
+register to coprocessor pin                            the same
+ring pin to register                                   50 - 20 - 0.36 = 29.6 ns
+reset pins to their synchronizers                      12 ns, ignoring clock latency
+scan pins in shift mode                                40 - 20 - 0.36 = 19.64 ns
+=====================================================  ======================================================
+
+Logic between registers is kept to about 8 ns of cells at the slow corner,
+where a full adder or a 4:1 mux costs about 1.2 ns. At placement the worst
+setup slack at the slow corner, with scan flops, clock gates, OCV and
+uncertainty included, must be within 5% of the period (-0.6 ns) before the
+flow goes further. Hold is met with 50 ps uncertainty at the fast corner.
+
+
+Estimates
+---------
+
+The following figures rest on the typical-only SRAM models or on planned
+areas and are estimates until measured: every path that starts or ends at a
+macro pin, the push buffer capture margin, the outline and utilization before
+the netlist is final, the clock tree budget before the tree is built, and the
+static IR drop, which assumes 5 mW per macro.
