@@ -325,6 +325,11 @@ Targets are served round-robin. While ``push_ready`` is high, a target whose
 oldest burst is complete starts it after at most three bursts of other
 targets have started.
 
+Bursts can complete in any order, including two bursts of one engine and one
+target that use different buses. An engine tracks its reads by ``push_xfer``,
+``push_ctx`` and ``push_last`` and must not rely on the order in which bursts
+complete.
+
 
 Where requests meet
 -------------------
@@ -389,11 +394,11 @@ Byte  Content
 0     header, bit 7 set for a write, bits 6:0 the node address
 1     register address
 2..5  data, bits 7:0 in byte 2, written by a write and returned by a read
-6     status, bit 0 done, bit 1 error, bit 2 no register, bits 7:3 unused
+6     status, bit 0 done, bit 1 error, bit 2 no register, bits 7:3 passed unchanged
 ====  ==================================================================
 
 The block is node 1. Every byte, in a frame for this node or not, is delayed
-by the same 14 ring cycles: a byte taken from ``ring_in_valid`` and
+by the same 14 ring cycles. A byte taken from ``ring_in_valid`` and
 ``ring_in_data`` at ring edge n is driven on ``ring_out_valid`` and
 ``ring_out_data`` from edge n + 14, so the next node takes it at edge n + 15.
 ``ring_out_data`` is 0 in every cycle in which ``ring_out_valid`` is low. Frames
@@ -489,7 +494,11 @@ signal. Inputs to the logic in reset are ignored.
 Resets, derives both.
 
 A core reset discards every command, pull request, pull burst, write word and
-push in flight, and nothing partial is presented afterwards. The credits
+push in flight, and nothing partial is presented afterwards. At a core reset
+every engine must drop the pull requests that it has taken, stop
+``pull_data_valid`` and abandon every command that it posted before the reset,
+because the block cannot tell a word of an old request from one of a new
+request. The credits
 restart at 8 command and 8 write-data credits per target, and the queues,
 pull list and buffers are empty. The core logic is released at edge R, the
 second rising edge of ``clk_core`` after ``rst_core_n`` rises, or the third when

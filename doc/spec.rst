@@ -146,7 +146,10 @@ clears. Within one mask round every engine is granted at most once for the
 target, and the round cannot end while an engine with a clear bit still
 waits. An engine that keeps requesting a target is therefore granted after at
 most 7 other grants of that target when its bit is clear, and at most 14 when
-it was already granted in the current round.
+it was already granted in the current round. The mask counts every requester
+of the target, whether or not it is eligible, so a write that waits for a pull
+credit holds back the other engines' commands to its target once each of them
+has been granted in the current round.
 
 Command queues
 ~~~~~~~~~~~~~~
@@ -672,9 +675,26 @@ responder read data and status to the ring node's table         12.0 ns, data   
 Register ring
 -------------
 
-The frame format and the register map are given in the Interface document,
-section Register ring. The counters count one event per cycle and source and
-wrap at 32 bits.
+The frame format, the register map and the event counters are given in the
+Interface document, section Register ring. Each register access reads or
+writes one whole 32-bit register in one ``clk_core`` cycle, so a write loads
+all 32 bits or none. PARAM follows ``cbus_pkg`` and changes with ``CQ_DEPTH``.
+
+
+Protocol models
+---------------
+
+The credits, queue order, pull and push matching and the core reset are
+model-checked in Murphi, in a message-level model of the whole fabric and a
+cycle-level model of the arbiter and its credits. The Protocol models
+document gives their sizes, results and what they leave out. The rules that
+they decided are part of this specification and of the Interface document:
+pull data moves only from the engine of the oldest outstanding burst, engines
+drop their taken pull requests and posted commands at a core reset, bursts
+may complete in any order, the fairness mask counts every requester of a
+target, the queue and the pull list take a double grant bus 0 first, and a
+coprocessor may return a command credit at any time after it has taken the
+command. Each counterexample of the models is a case of the testbench.
 
 
 Modes and scan
