@@ -1,0 +1,118 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-bad-sdc equiv equiv-synth early early-synth bench ci signoff kit clean FORCE
+
+all: synth
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+SYNTH_THREADS ?= 4
+
+# design
+design_key = $(shell python3 -c 'import json; d = json.load(open("design.json")); v = d$(1); print(" ".join(v) if isinstance(v, list) else v)')
+TOP := $(call design_key,["top"])
+RTL := $(call design_key,["files"])
+RTL_INCLUDE := $(call design_key,["inc"])
+RESETS := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", [])))')
+
+# build/ is absent in a clean checkout and a link in some work trees
+BUILD := build
+BUILD_REAL := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
+
+# constraints
+SDC_FUNC := constraints/cbus_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_HELPER := /opt/signoff
+
+# kit
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+LIB_SLOW := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+KIT_SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# run-time SRAM views
+KIT_DIR := $(BUILD)/kit
+KIT_SRAM_LIBS := $(KIT_SRAMS:%=$(KIT_DIR)/%.lib)
+KIT_SRAM_LEFS := $(KIT_SRAMS:%=$(KIT_DIR)/%.lef)
+
+kit: $(KIT_SRAM_LIBS) $(KIT_SRAM_LEFS)
+
+# The views limit address and mask pins to 0.04 ns, which no cell meets and which stops timing
+# repair. The copies leave that limit out, and the SDC holds those pins to the design limit.
+$(KIT_DIR)/%.lib: $(KIT_SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	! grep -q 'max_transition *: *0\.04' $@
+
+# The macro LEFs carry no antenna figures, so the router would not protect the gates behind
+# their inputs. Each input pin gets a gate area, so that antenna repair covers it.
+$(KIT_DIR)/%.lef: $(KIT_SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	grep -q ANTENNAGATEAREA $@
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs and command changes, so a stage is
+# redone on a change of content and not on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(subst ','\'',$(2))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+SYN_DIR := $(BUILD)/syn
+SYNTH_NETLIST := $(SYN_DIR)/$(TOP).v
+SYNTH_INPUTS = $(RTL) $(SDC_FILES) $(KIT_SRAM_LIBS) $(SYNTH_SCRIPT) tools/tools.mk design.json
+
+$(SYN_DIR)/inputs.sha256: FORCE $(KIT_SRAM_LIBS)
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_COMMAND))
+
+synth: $(SYNTH_NETLIST)
+
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+include model/model.mk
+
+# equivalence
+equiv: $(EQUIV_REPORT)
+
+equiv-synth:
+	$(MAKE) equiv EQUIV_NETLIST=$(SYNTH_NETLIST)
+
+# sign-off
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+PLACED_DEF ?= $(PNR_DIR)/5_place_global.def
+PLACED_NETLIST ?= $(PNR_DIR)/5_place_global.v
+FINAL_DEF ?= $(PNR_DIR)/cbus_final.def
+FINAL_GDS ?= $(PNR_DIR)/cbus_final.gds
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
+
+ci:
+	$(MAKE) bench
+	$(MAKE) place_global
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) early
+	$(MAKE) check_floorplan
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(SYN_DIR) $(KIT_DIR)
+
+FORCE:

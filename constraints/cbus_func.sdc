@@ -1,0 +1,133 @@
+# clk_core
+set core_period 12.0
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# divided clocks
+proc divider_gate {rate} {
+    set found {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *] {
+        if {[string match "*clkgen*$rate*" [get_full_name $cell]]} {
+            lappend found $cell
+        }
+    }
+    if {[llength $found] != 1} {
+        error "divider gate for $rate: [llength $found] clock gates match"
+    }
+    get_pins -of_objects $found -filter "direction == output"
+}
+
+# The divider gates in the clock generator pass one clk_core pulse in two or four, so each
+# output is a generated clock with the core's edges. Every path between the three rates is
+# timed, with no group or exception among them.
+create_generated_clock -name clk_half -source [get_ports clk_core] -master_clock clk_core \
+    -edges {1 2 5} [divider_gate half]
+create_generated_clock -name clk_qtr -source [get_ports clk_core] -master_clock clk_core \
+    -edges {1 2 9} [divider_gate qtr]
+
+# clk_ring
+create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
+
+# uncertainty
+set_clock_uncertainty -setup 0.36 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# test inputs
+# test_mode is held low by the chip outside test, so the ring clock mux selects clk_ring and
+# the reset synchronizers are not bypassed.
+set_case_analysis 0 [get_ports test_mode]
+
+# Sign-off holds scan_en low in this mode. The layout flow leaves it free so that the shift
+# paths from each flop to the next scan input get their hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] cbus_common.sdc]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set half_outside [at_mean_arrival clk_half]
+set qtr_outside [at_mean_arrival clk_qtr]
+set ring_outside [at_mean_arrival clk_ring]
+
+# engine command ports
+set_input_delay {*}$core_outside -max 5.4 [get_ports {cmd_valid cmd_data}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {cmd_valid cmd_data}]
+set_output_delay {*}$core_outside -max 5.4 [get_ports cmd_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports cmd_ready]
+
+# pull ports
+set pull_inputs [get_ports {pull_req_ready pull_data_valid pull_data}]
+set pull_outputs [get_ports {pull_req_valid pull_req_xfer pull_req_len pull_req_ctx pull_data_ready}]
+set_input_delay {*}$core_outside -max 5.4 $pull_inputs
+set_input_delay {*}$core_outside -min 0.0 $pull_inputs
+set_output_delay {*}$core_outside -max 5.4 $pull_outputs
+set_output_delay {*}$core_outside -min 0.0 $pull_outputs
+
+# push buses
+set push_outputs [get_ports {push_valid push_engine push_xfer push_ctx push_last push_err push_data}]
+set_input_delay {*}$core_outside -max 5.4 [get_ports push_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports push_ready]
+set_output_delay {*}$core_outside -max 6.0 $push_outputs
+set_output_delay {*}$core_outside -min 0.0 $push_outputs
+
+# clock phase outputs
+# The chip aligns the coprocessors' clocks to these outputs, which cross to the coprocessors'
+# side of the die, so they get the push buses' split of 6.0 ns outside and 5.64 ns inside.
+set_output_delay {*}$core_outside -max 6.0 [get_ports {phase_half phase_qtr}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {phase_half phase_qtr}]
+
+# half-rate coprocessors
+set half_period [expr {2 * $core_period}]
+set half_names {qdr0_* qdr1_* dram_*}
+set half_inputs [get_ports -filter "direction == input" $half_names]
+set half_outputs [get_ports -filter "direction == output" $half_names]
+set_input_delay {*}$half_outside -max [expr {0.4 * $half_period}] $half_inputs
+set_input_delay {*}$half_outside -min 0.0 $half_inputs
+set_output_delay {*}$half_outside -max [expr {0.4 * $half_period}] $half_outputs
+set_output_delay {*}$half_outside -min 0.0 $half_outputs
+
+# hash unit
+set qtr_period [expr {4 * $core_period}]
+set hash_inputs [get_ports -filter "direction == input" hash_*]
+set hash_outputs [get_ports -filter "direction == output" hash_*]
+set_input_delay {*}$qtr_outside -max [expr {0.4 * $qtr_period}] $hash_inputs
+set_input_delay {*}$qtr_outside -min 0.0 $hash_inputs
+set_output_delay {*}$qtr_outside -max [expr {0.4 * $qtr_period}] $hash_outputs
+set_output_delay {*}$qtr_outside -min 0.0 $hash_outputs
+
+# register ring
+set_input_delay {*}$ring_outside -max 20.0 [get_ports {ring_in_valid ring_in_data}]
+set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_valid ring_in_data}]
+set_output_delay {*}$ring_outside -max 20.0 [get_ports {ring_out_valid ring_out_data}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out_valid ring_out_data}]
+
+# scan ports
+set_input_delay {*}$core_outside -max 6.0 [get_ports scan_in]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in]
+set_output_delay {*}$core_outside -max 6.0 [get_ports scan_out]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$core_outside -max 6.0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+}
+
+# ring handshake
+# Request and acknowledge cross between clk_ring and clk_core through two-flop synchronizers,
+# and the held address, data and status words are read only after the level that goes with
+# them has been synchronized. Every path across is bounded to one core period, so that the
+# words settle before that level, two cycles of the receiving clock later, lets them be read.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Hold is not checked across the asynchronous boundary, since the synchronizers absorb it.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# resets
+# Both resets are asserted asynchronously and released through a synchronizer in each domain
+# that they clear, so their pins get a bound of one core period and no hold check. The zero
+# input delay only gives the timer a clock for them, without which it counts the first
+# synchronizer stages as unconstrained.
+set_input_delay {*}$core_outside 0.0 [get_ports {rst_core_n rst_ring_n}]
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
