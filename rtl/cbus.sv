@@ -380,8 +380,8 @@ module cbus
 
   // push buses
   logic [1:0] ev_push_word;
-  logic ev_push_err;
-  logic ev_push_stall;
+  logic [1:0] ev_push_err;
+  logic [1:0] ev_push_stall;
 
   cbus_push_arb u_push (
     .clk(clk_core),
@@ -423,8 +423,8 @@ module cbus
   assign ev_inc[15:14] = {1'b0, ev_push_word[1]};
   assign ev_inc[17:16] = {1'b0, ev_pull_req};
   assign ev_inc[19:18] = {1'b0, ev_pull_word};
-  assign ev_inc[29:28] = {1'b0, ev_push_err};
-  assign ev_inc[31:30] = {1'b0, ev_push_stall};
+  assign ev_inc[29:28] = 2'(ev_push_err[0]) + 2'(ev_push_err[1]);
+  assign ev_inc[31:30] = 2'(ev_push_stall[0]) + 2'(ev_push_stall[1]);
 
   // a target's error flag is raised when its failed burst leaves the index FIFO
   logic [NUM_TARGETS-1:0] push_err_tgt;

@@ -24,8 +24,8 @@ module cbus_push_arb (
   input  logic [15:0]  push_ready,
 
   output logic [1:0]   ev_push_word,
-  output logic         ev_push_err,
-  output logic         ev_push_stall
+  output logic [1:0]   ev_push_err,
+  output logic [1:0]   ev_push_stall
 );
 
   function automatic logic [3:0] first_from(input logic [3:0] request, input logic [1:0] start);
@@ -51,34 +51,38 @@ module cbus_push_arb (
     return index;
   endfunction
 
+  // Targets are selected one-hot throughout, which keeps encoders out of the
+  // path from the index FIFO heads to the pops.
   logic [1:0] pointer;
   logic [1:0] busy;
-  logic [1:0] current [2];
+  logic [3:0] current [2];
   logic [3:0] remaining [2];
   logic [7:0] engine_select [2];
   logic [1:0] stalled;
 
-  // bus state
-  logic [1:0] ready_sel;
-  logic [1:0] load;
+  logic [3:0] single;
   logic [3:0] in_use;
   logic [3:0] candidate;
   logic       first_bus;
   logic       first_free;
   logic [3:0] first_pick;
   logic [3:0] second_pick;
-  logic [3:0] pick_onehot [2];
-  logic [1:0] pick [2];
+  logic [3:0] pick [2];
+  logic [3:0] source [2];
+  logic [1:0] ready_sel;
+  logic [1:0] load;
   logic [1:0] start;
-  logic [1:0] source [2];
   logic [1:0] has_word;
   logic [1:0] take;
   logic [1:0] last;
 
-  for (genvar t = 0; t < 4; t++) begin : g_target
-    assign in_use[t] = (busy[0] & (current[0] == 2'(t))) | (busy[1] & (current[1] == 2'(t)));
+  assign ev_push_stall = stalled;
+
+  for (genvar t = 0; t < 4; t++) begin : g_single
+    assign single[t] = idx_len[4*t +: 4] == 4'd0;
   end
 
+  assign in_use = ({4{busy[0]}} & current[0]) | ({4{busy[1]}} & current[1]);
   assign candidate = idx_valid & word_valid & ~in_use;
 
   // The bus whose word moved in the last cycle chooses first, so that an
@@ -87,26 +91,47 @@ module cbus_push_arb (
   assign first_free = ~busy[first_bus];
   assign first_pick = first_from(candidate, pointer);
   assign second_pick = first_from(candidate & ~(first_free ? first_pick : 4'd0), pointer);
-  assign pick_onehot[0] = first_bus ? second_pick : first_pick;
-  assign pick_onehot[1] = first_bus ? first_pick : second_pick;
+  assign pick[0] = first_bus ? second_pick : first_pick;
+  assign pick[1] = first_bus ? first_pick : second_pick;
 
+  // bus selection
   for (genvar b = 0; b < 2; b++) begin : g_select
     assign ready_sel[b] = |(push_ready[8*b +: 8] & engine_select[b]);
     assign load[b] = ~push_valid[b] | ready_sel[b];
-    assign pick[b] = encode(pick_onehot[b]);
-    assign start[b] = ~busy[b] & (pick_onehot[b] != 4'd0);
+    assign start[b] = ~busy[b] & (pick[b] != 4'd0);
     assign source[b] = busy[b] ? current[b] : pick[b];
-    assign has_word[b] = busy[b] ? word_valid[current[b]] : start[b];
+    assign has_word[b] = busy[b] ? |(current[b] & word_valid) : start[b];
     assign take[b] = load[b] & has_word[b];
-    assign last[b] = busy[b] ? remaining[b] == 4'd1 : idx_len[4*pick[b] +: 4] == 4'd0;
+    assign last[b] = busy[b] ? remaining[b] == 4'd1 : |(pick[b] & single);
   end
 
+  assign word_pop = ({4{take[0]}} & source[0]) | ({4{take[1]}} & source[1]);
+  assign idx_pop = ({4{take[0] & last[0]}} & source[0]) | ({4{take[1] & last[1]}} & source[1]);
+
+  // fields of the chosen target
+  logic [31:0] source_data [2];
+  logic        source_err [2];
+  logic [2:0]  pick_engine [2];
+  logic [6:0]  pick_xfer [2];
+  logic [3:0]  pick_len [2];
+  logic [2:0]  pick_ctx [2];
+
   always_comb begin
-    word_pop = '0;
-    idx_pop = '0;
     for (int b = 0; b < 2; b++) begin
-      word_pop[source[b]] = word_pop[source[b]] | take[b];
-      idx_pop[source[b]] = idx_pop[source[b]] | (take[b] & last[b]);
+      source_data[b] = '0;
+      source_err[b] = 1'b0;
+      pick_engine[b] = '0;
+      pick_xfer[b] = '0;
+      pick_len[b] = '0;
+      pick_ctx[b] = '0;
+      for (int t = 0; t < 4; t++) begin
+        source_data[b] = source_data[b] | ({32{source[b][t]}} & word_data[32*t +: 32]);
+        source_err[b] = source_err[b] | (source[b][t] & idx_err[t]);
+        pick_engine[b] = pick_engine[b] | ({3{pick[b][t]}} & idx_engine[3*t +: 3]);
+        pick_xfer[b] = pick_xfer[b] | ({7{pick[b][t]}} & idx_xfer[7*t +: 7]);
+        pick_len[b] = pick_len[b] | ({4{pick[b][t]}} & idx_len[4*t +: 4]);
+        pick_ctx[b] = pick_ctx[b] | ({3{pick[b][t]}} & idx_ctx[3*t +: 3]);
+      end
     end
   end
 
@@ -117,23 +142,22 @@ module cbus_push_arb (
       stalled <= '0;
       push_valid <= '0;
       ev_push_word <= '0;
-      ev_push_err <= 1'b0;
-      ev_push_stall <= 1'b0;
+      ev_push_err <= '0;
       for (int b = 0; b < 2; b++) begin
         current[b] <= '0;
         remaining[b] <= '0;
       end
     end else begin
       if (take[~first_bus] & start[~first_bus]) begin
-        pointer <= pick[~first_bus] + 2'd1;
+        pointer <= encode(pick[~first_bus]) + 2'd1;
       end else if (take[first_bus] & start[first_bus]) begin
-        pointer <= pick[first_bus] + 2'd1;
+        pointer <= encode(pick[first_bus]) + 2'd1;
       end
       for (int b = 0; b < 2; b++) begin
         if (take[b]) begin
           busy[b] <= ~last[b];
           current[b] <= source[b];
-          remaining[b] <= busy[b] ? remaining[b] - 4'd1 : idx_len[4*pick[b] +: 4];
+          remaining[b] <= busy[b] ? remaining[b] - 4'd1 : pick_len[b];
         end
         if (load[b]) begin
           push_valid[b] <= has_word[b];
@@ -141,8 +165,7 @@ module cbus_push_arb (
       end
       stalled <= push_valid & ~ready_sel;
       ev_push_word <= push_valid & ready_sel;
-      ev_push_err <= |(push_valid & ready_sel & push_err);
-      ev_push_stall <= |(push_valid & ~ready_sel);
+      ev_push_err <= push_valid & ready_sel & push_err;
     end
   end
 
@@ -178,14 +201,14 @@ module cbus_push_arb (
         last_word <= 1'b0;
         error <= 1'b0;
       end else begin
-        xfer <= busy[b] ? xfer + 7'd1 : idx_xfer[7*pick[b] +: 7];
+        xfer <= busy[b] ? xfer + 7'd1 : pick_xfer[b];
         last_word <= last[b];
-        error <= last[b] & idx_err[source[b]];
+        error <= last[b] & source_err[b];
       end
     end
 
     always_ff @(posedge word_clk) begin
-      data <= word_data[32*source[b] +: 32];
+      data <= source_data[b];
     end
 
     always_ff @(posedge burst_clk or negedge rst_n) begin
@@ -194,9 +217,9 @@ module cbus_push_arb (
         ctx <= '0;
         select <= '0;
       end else begin
-        engine <= idx_engine[3*pick[b] +: 3];
-        ctx <= idx_ctx[3*pick[b] +: 3];
-        select <= 8'(1) << idx_engine[3*pick[b] +: 3];
+        engine <= pick_engine[b];
+        ctx <= pick_ctx[b];
+        select <= 8'(1) << pick_engine[b];
       end
     end
 

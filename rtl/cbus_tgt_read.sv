@@ -102,10 +102,14 @@ module cbus_tgt_read
     assign index[i] = entry;
   end
 
+  // A burst is offered to the push buses only once all its words are in the
+  // buffer, so that a bus never waits on a slow coprocessor mid-burst. The
+  // flag is a register to keep the pointer compare out of the push arbiter.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       index_wr_ptr <= '0;
       index_rd_ptr <= '0;
+      idx_valid <= 1'b0;
     end else begin
       if (dispatch_read) begin
         index_wr_ptr <= index_wr_ptr + 1'b1;
@@ -113,13 +117,11 @@ module cbus_tgt_read
       if (idx_pop) begin
         index_rd_ptr <= index_rd_ptr + 1'b1;
       end
+      idx_valid <= idx_pop ? index_rd_ptr + 1'b1 != complete_ptr : index_rd_ptr != complete_ptr;
     end
   end
 
-  // A burst is offered to the push buses only once all its words are in the
-  // buffer, so that a bus never waits on a slow coprocessor mid-burst.
   assign index_head = index[index_rd_ptr[IDX_BITS-1:0]];
-  assign idx_valid = index_rd_ptr != complete_ptr;
   assign idx_engine = index_head.engine;
   assign idx_xfer = index_head.xfer;
   assign idx_len = index_head.len;
