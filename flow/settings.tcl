@@ -1,0 +1,70 @@
+# kit
+set rc_script $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+
+# design
+set top cbus
+set pull_master sky130_sram_2kbyte_1rw1r_32x512_8
+set push_master sky130_sram_1kbyte_1rw1r_32x256_8
+set target_names {qdr0 qdr1 dram hash}
+set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
+
+# floorplan
+set core_utilization 0.46
+set aspect_ratio 1.6
+set core_margin 10
+set tap_area_ratio 0.0168
+set south_band 60
+set row_channel 100
+set west_margin 140
+set east_margin 140
+set column_min 120
+set pair_gap 40
+set pull_orient MX
+set push_orient R0
+set macro_halo 5
+set driver_strip 20
+set gcell_pitch 6.9
+set top_edge_window {0.8 1.5}
+
+# pins
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+set pin_length 2.0
+set north_middle_width 240
+set corner_keep 30
+
+# routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# scan
+set scan_enable_port scan_en
+set scan_map {
+  dfxtp sdfxtp dfxbp sdfxbp dfrtp sdfrtp dfrtn sdfrtn dfrbp sdfrbp dfstp sdfstp dfsbp sdfsbp
+  dfbbp sdfbbp dfbbn sdfbbn edfxtp sedfxtp edfxbp sedfxbp
+}
+
+# taps
+set tap_distance 14
+
+# power grid
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set strap_met4_width 1.6
+set strap_met4_pitch 55.2
+set strap_met4_offset 13.8
+set strap_met5_width 3.0
+set strap_met5_pitch 54.4
+set strap_met5_offset 13.6
+
+# global placement
+set place_density 0.55
+
+# detailed placement
+set tie_padding 1
+set congestion_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
