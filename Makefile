@@ -94,7 +94,7 @@ FINAL_DEF ?= $(PNR_DIR)/cbus_final.def
 FINAL_GDS ?= $(PNR_DIR)/cbus_final.gds
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -108,6 +108,7 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
 	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_bad
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG)
