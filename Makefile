@@ -102,6 +102,15 @@ early: $(PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST)
 
+# clock tree budget per sink, estimated from the placed design
+.PHONY: tree_budget tree_budget_bad
+tree_budget: $(PLACED_DEF)
+	python3 scripts/tree_budget.py --def $(PLACED_DEF)
+
+tree_budget_bad:
+	@! python3 scripts/tree_budget.py --def tests/cases/tree_budget_far.def
+	@echo "tree_budget rejects tests/cases/tree_budget_far.def"
+
 ci:
 	$(MAKE) bench
 	$(MAKE) place_global
@@ -109,6 +118,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_bad
+	$(MAKE) tree_budget
+	$(MAKE) tree_budget_bad
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG)
