@@ -54,7 +54,7 @@ The parameters are held in ``cbus_pkg``.
 =================  =====  ==========================================================
 Parameter          Value  Meaning
 =================  =====  ==========================================================
-CQ_DEPTH           16     command queue entries per target, any value from 12 to 24
+CQ_DEPTH           14     command queue entries per target, any value from 12 to 24
 PULL_LIST_DEPTH    16     pull list entries, shared by all targets
 IDX_DEPTH          16     index FIFO entries per target
 CMD_CREDITS        8      coprocessor command credits held after reset, per target
@@ -63,9 +63,13 @@ PULL_WORDS         512    pull buffer words per target
 PUSH_WORDS         256    push buffer words per target
 =================  =====  ==========================================================
 
-``CQ_DEPTH`` is 16 for the first synthesis and is then set in the range 12 to
-24 that brings the placed instance count nearest 34,000. It is the only size
-chosen for area. Every other size follows from the rates and latencies below.
+``CQ_DEPTH`` was 16 for the first synthesis and is set in the range 12 to 24
+to bring the placed instance count nearest 34,000. Each queue entry costs
+about 900 placed instances. At 14 the placed count is 30,747 before the clock
+tree, and the tree, port buffers and repair are expected to add about 2,900,
+which gives about 33,600. At 15 the estimate is about 34,600, so 14 is chosen.
+It is the only size chosen for area. Every other size follows from the rates
+and latencies below.
 
 
 Command path
@@ -734,9 +738,26 @@ taps                                                0.05 mm2
 At 46% the core is 2.391 / 0.46 = 5.20 mm2. With a width of 1.6 times the
 height, the height is the square root of 5.20 / 1.6, 1.80 mm, and the width
 2.88 mm, so the core is near 2,880 x 1,800 um. These figures rest on the
-planned cell area. The outline is derived again from the netlist once
-``CQ_DEPTH`` is fixed, and frozen at RTL freeze. At ``CQ_DEPTH`` 24 the queues
-add about 0.089 mm2, which would give 49% in the outline above.
+planned cell area. At ``CQ_DEPTH`` 24 the queues add about 0.089 mm2, which
+would give 49% in this outline.
+
+The floorplan script derives the outline from the synthesized netlist. Every
+flop is counted as its scan twin, and taps take a measured 1.68% of the free
+row area, so the core area is (cells + macros - 0.0168 x macro area with its
+keep-out) / (0.46 - 0.0168). With 10 um between die and core on each side, the
+die follows from (1.6 H - 20)(H - 20) = core area.
+
+====================================  ====================
+Item, at ``CQ_DEPTH`` 14              Value
+====================================  ====================
+standard cells with scan twins        369,125 um2
+macros                                1.901 mm2
+core, snapped to rows and sites       5,041,948 um2
+die                                   2,867.7 x 1,792.3 um
+utilization at global placement       46.04%
+====================================  ====================
+
+The outline is frozen at RTL freeze.
 
 Regions
 ~~~~~~~
