@@ -180,8 +180,9 @@ its port holds only one.
 
 Bus 0 searches for an eligible engine upward from a round-robin pointer, and
 bus 1 downward from the position just below it. After each bus 0 grant the
-pointer moves to the engine after the one granted. Which of several waiting
-engines is granted first is not specified beyond the following rule. Each
+pointer moves to the engine after the one granted. The search order decides
+which of several eligible engines is granted, but engines must not rely on it.
+Only the following rule and its bound are guaranteed. Each
 target keeps a mask of the engines that it has granted. An engine whose bit is
 set is not eligible for that target while another engine whose bit is clear
 waits for it, and the mask clears when no waiting engine has a clear bit.
@@ -518,6 +519,12 @@ keeps ``ring_in_valid`` low for at least one ring cycle before the first
 header. The node drops input bytes until it has seen ``ring_in_valid`` low for
 one ring cycle, so a frame cut by the release is dropped whole and never
 forwarded in part.
+
+The ring reset ends at the fourth ring edge after ``rst_ring_n`` rises, by
+which the node's reset synchronizer has released it and the node has seen
+``ring_in_valid`` low. A frame whose header arrives at the fifth edge, the first
+ring cycle after the reset ends, is served normally. One whose header arrives
+earlier is dropped whole, except that at the fourth edge it may be served.
 
 During a core reset alone the ring keeps running, and a frame for node 1 is
 answered with bits 0 and 1 of its status set. A read is reported without bit

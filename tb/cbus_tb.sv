@@ -256,6 +256,8 @@ module cbus_tb;
 
   always @(posedge clk_core) begin
     burst current;
+    board::round_robin_check = knobs::push_ready_pct == 100 && !knobs::push_ready_toggle
+                               && knobs::push_ready_pinned == '0;
     if (board::live && rst_core_n && !reset_touched) begin
       if ((push_valid[0] === 1'b1 && bus_ready(0) !== 1'b1) || (push_valid[1] === 1'b1 && bus_ready(1) !== 1'b1)) begin
         board::push_stall_cycles++;
@@ -360,6 +362,10 @@ module cbus_tb;
       end
       if (cmd_ready !== 8'h00 && first_ready < 0) begin
         first_ready = since;
+        if (first_half != first_qtr || first_ready != first_qtr + 2) begin
+          board::fail($sformatf("after reset phase_half rose after %0d, phase_qtr after %0d, cmd_ready after %0d cycles",
+                                first_half, first_qtr, first_ready));
+        end
         if (first_qtr < 0 || first_qtr >= since) begin
           board::fail("cmd_ready rose before the first clk_qtr edge after reset");
         end
@@ -400,18 +406,21 @@ module cbus_tb;
   end
 
   // target outputs move only on their own clock edge, and all is quiet in reset
-  logic [81:0] target_outputs [TARGETS];
+  logic [86:0] target_outputs [TARGETS];
   longint load_edge [TARGETS];
   logic load_seen [TARGETS];
 
   always @(negedge clk_core) begin
-    logic [81:0] now;
+    logic [86:0] now;
     for (int t = 0; t < TARGETS; t++) begin
       now = {t_cmd_valid[t], t_cmd_op[t], t_cmd_len[t], t_cmd_addr[t], t_cmd_arg[t],
              t_wr_valid[t], t_wr_data[t], t_wr_last[t]};
       if (board::live && rst_core_n && !reset_touched) begin
         if (now !== target_outputs[t] && !target_edge[t]) begin
           board::fail($sformatf("target %0d outputs changed between its clock edges", t));
+        end
+        if (target_edge[t] && t_cmd_valid[t] === 1'b0 && now[85:34] !== target_outputs[t][85:34]) begin
+          board::fail($sformatf("target %0d command fields changed at an edge without a command", t));
         end
         if (target_edge[t] && t_cmd_valid[t] === 1'b1) begin
           load_edge[t] = board::cycle;
@@ -462,15 +471,17 @@ module cbus_tb;
     end
     #(period_ns * offset);
     rst_core_n = 1'b0;
-    cycles(length);
-    #1;
+    #(period_ns * length);
     rst_core_n = 1'b1;
   endtask
 
-  task automatic ring_reset(real length_ns);
+  // The node is out of reset by the fourth ring edge after the rise. With the default of three edges
+  // waited here, the next frame's header arrives at the fifth, the first ring cycle after the reset ends.
+  task automatic ring_reset(real length_ns, int settle = 3);
     rst_ring_n = 1'b0;
     #(length_ns);
     rst_ring_n = 1'b1;
+    repeat (settle) @(posedge clk_ring);
   endtask
 
   function automatic logic quiet();
@@ -523,6 +534,19 @@ module cbus_tb;
       5: return g_engine[5].u_engine.idle();
       6: return g_engine[6].u_engine.idle();
       default: return g_engine[7].u_engine.idle();
+    endcase
+  endfunction
+
+  function automatic int engine_owed(int e);
+    case (e)
+      0: return g_engine[0].u_engine.owed();
+      1: return g_engine[1].u_engine.owed();
+      2: return g_engine[2].u_engine.owed();
+      3: return g_engine[3].u_engine.owed();
+      4: return g_engine[4].u_engine.owed();
+      5: return g_engine[5].u_engine.owed();
+      6: return g_engine[6].u_engine.owed();
+      default: return g_engine[7].u_engine.owed();
     endcase
   endfunction
 

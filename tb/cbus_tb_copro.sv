@@ -23,6 +23,7 @@ module cbus_tb_copro
 
   typedef struct {
     logic write;
+    logic credited;
     logic [3:0] len;
     logic [31:0] addr;
     burst result;
@@ -42,6 +43,7 @@ module cbus_tb_copro
   logic [31:0] memory [logic [31:0]];
   int word_index;
   int cmd_credits_owed;
+  int cmd_credits_held;
   int wr_credits_owed;
   longint tick;
   longint last_due;
@@ -63,6 +65,7 @@ module cbus_tb_copro
     schedule.delete();
     word_index = 0;
     cmd_credits_owed = 0;
+    cmd_credits_held = 0;
     wr_credits_owed = 0;
     last_due = 0;
   endfunction
@@ -96,11 +99,16 @@ module cbus_tb_copro
 
       // ports loaded at the previous edge of this clock
       if (cmd_valid) begin
-        if (jobs.size() + cmd_credits_owed >= CMD_CREDITS) begin
+        if (cmd_credits_held >= CMD_CREDITS) begin
           board::fail($sformatf("target %0d: command without credit", TARGET));
         end
+        cmd_credits_held++;
         result = board::copro_command(TARGET, cmd_op, cmd_len, cmd_addr, cmd_arg);
         job.write = cmd_op[0];
+        job.credited = knobs::early_credit[TARGET];
+        if (job.credited) begin
+          cmd_credits_owed++;
+        end
         job.len = cmd_len;
         job.addr = cmd_addr;
         job.result = result;
@@ -129,14 +137,18 @@ module cbus_tb_copro
             if (word_index == int'(job.len)) begin
               word_index = 0;
               void'(jobs.pop_front());
-              cmd_credits_owed++;
+              if (!job.credited) begin
+                cmd_credits_owed++;
+              end
             end else begin
               word_index++;
             end
           end
         end else if (schedule.size() < 16) begin
           void'(jobs.pop_front());
-          cmd_credits_owed++;
+          if (!job.credited) begin
+            cmd_credits_owed++;
+          end
           for (int i = 0; i <= int'(job.len); i++) begin
             word.result = job.result;
             word.index = i;
@@ -178,6 +190,7 @@ module cbus_tb_copro
       wr_credit <= 1'b0;
       if (cmd_credits_owed > 0 && chance(knobs::credit_rate_pct[TARGET]) != 0) begin
         cmd_credits_owed--;
+        cmd_credits_held--;
         cmd_credit <= 1'b1;
       end
       if (wr_credits_owed > 0 && chance(knobs::credit_rate_pct[TARGET]) != 0) begin

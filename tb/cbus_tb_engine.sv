@@ -78,7 +78,7 @@ module cbus_tb_engine
     c.target = knobs::fixed_target[ENGINE];
     c.op = 4'h0;
     c.len = 4'h0;
-    c.addr = $urandom();
+    c.addr = {4'(ENGINE), 28'($urandom())};
     c.ctx = 3'(ENGINE);
     c.delay = 0;
     return c;
@@ -220,7 +220,7 @@ module cbus_tb_engine
       end
     end
     if (!hold) begin
-      if (pulling.size() > 0 && chance(knobs::pull_data_gap_pct[ENGINE]) == 0) begin
+      if (pulling.size() > 0 && !knobs::pull_data_hold[ENGINE] && chance(knobs::pull_data_gap_pct[ENGINE]) == 0) begin
         c = pulling[0];
         pull_data_valid <= 1'b1;
         pull_data <= board::xreg[ENGINE][(int'(c.xfer) + pull_index) % XFER_REGS];
@@ -232,7 +232,9 @@ module cbus_tb_engine
 
   // push receivers, one per bus
   always @(posedge clk) begin
-    if (knobs::push_ready_toggle) begin
+    if (knobs::push_ready_pinned[ENGINE]) begin
+      push_ready <= knobs::push_ready_pin[ENGINE];
+    end else if (knobs::push_ready_toggle) begin
       push_ready <= ~push_ready;
     end else begin
       push_ready[0] <= chance(knobs::push_ready_pct) != 0;
@@ -268,6 +270,10 @@ module cbus_tb_engine
       $display("  engine %0d still owes %0d pull bursts, word %0d of %s", ENGINE, pulling.size(), pull_index,
                pulling[0].show());
     end
+  endfunction
+
+  function automatic int owed();
+    return pulling.size();
   endfunction
 
   function automatic logic free();

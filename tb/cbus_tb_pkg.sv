@@ -48,6 +48,7 @@ package cbus_tb_pkg;
     logic err;
     longint produced_cycle [16];
     longint start_cycle;
+    int passed = 0;
     int produced;
     int sent;
     logic started;
@@ -71,7 +72,11 @@ package cbus_tb_pkg;
     static int pull_data_gap_pct [ENGINES];
     static logic pull_stream_check = 1'b0;
     static logic [ENGINES-1:0] pull_req_hold = '0;
+    static logic [ENGINES-1:0] pull_data_hold = '0;
+    static logic [ENGINES-1:0] push_ready_pinned = '0;
+    static logic [1:0] push_ready_pin [ENGINES];
     static int copro_rate_pct [TARGETS] = '{100, 100, 100, 100};
+    static logic [TARGETS-1:0] early_credit = '0;
     static int credit_rate_pct [TARGETS] = '{100, 100, 100, 100};
     static int read_latency [TARGETS] = '{4, 4, 4, 2};
     static int err_pct = 0;
@@ -88,9 +93,12 @@ package cbus_tb_pkg;
     static command posted [ENGINES][TARGETS][$];
     static command pulls [ENGINES][$];
     static command writes [TARGETS][$];
+    static command shown [TARGETS][$];
     static int write_word [TARGETS];
     static burst reads [TARGETS][$];
     static burst on_bus [2];
+    static longint loaded [TARGETS];
+    static logic round_robin_check = 1'b0;
 
     static logic [31:0] xreg [ENGINES][XFER_REGS];
     static logic busy [ENGINES][XFER_REGS];
@@ -214,6 +222,7 @@ package cbus_tb_pkg;
       end
       c.arrival = cycle;
       c.presented = 1'b1;
+      shown[target].push_back(c);
       if (c.write()) begin
         writes[target].push_back(c);
         outstanding[engine]--;
@@ -308,9 +317,30 @@ package cbus_tb_pkg;
         b.started = 1'b1;
         b.start_cycle = cycle;
         on_bus[bus] = b;
+        count_passes(b.cmd.target);
       end
-      if (b.sent == int'(b.cmd.len)) begin
+      if (b.sent == int'(b.cmd.len) && !b.last_shown) begin
         b.last_shown = 1'b1;
+        loaded[b.cmd.target] = cycle;
+      end
+    endfunction
+
+    // A burst counts as waiting only well after its last word was pushed and its predecessor left, to
+    // stay clear of the block's own latency from the coprocessor pins to the push arbiter.
+    static function void count_passes(int target);
+      burst candidate;
+      for (int t = 0; t < TARGETS; t++) begin
+        candidate = t == target ? null : eligible(t);
+        if (round_robin_check && candidate != null) begin
+          if (candidate.produced > int'(candidate.cmd.len)
+              && cycle - candidate.produced_cycle[candidate.cmd.len] > 16 && cycle - loaded[t] > 4) begin
+            candidate.passed++;
+            if (candidate.passed == 4) begin
+              fail($sformatf("bus: four bursts of other targets started while %s waited complete",
+                             candidate.cmd.show()));
+            end
+          end
+        end
       end
     endfunction
 

@@ -64,11 +64,9 @@ module cbus_tb_ring
   endtask
 
   // the seven bytes that left for a frame whose header was sampled at ring cycle first
-  task automatic collect(longint first, output logic [7:0] frame [7], output logic complete);
+  task automatic collect(longint first, output logic [7:0] frame [7], output int found);
     int waited;
-    int found;
     waited = 0;
-    complete = 1'b0;
     while (waited < DELAY + 20) begin
       @(posedge clk);
       waited++;
@@ -90,7 +88,6 @@ module cbus_tb_ring
         found++;
       end
     end
-    complete = found == 7;
     while (out_tick.size() > 0 && out_tick[0] < first + DELAY + 7) begin
       void'(out_tick.pop_front());
       void'(out_byte.pop_front());
@@ -112,14 +109,14 @@ module cbus_tb_ring
                           output logic [31:0] rdata, output logic [7:0] status);
     logic [7:0] frame [7];
     logic [7:0] answer [7];
-    logic complete;
+    int found;
     longint first;
     build(write, NODE, addr, wdata, frame);
     send(frame, first);
-    collect(first, answer, complete);
+    collect(first, answer, found);
     rdata = {answer[5], answer[4], answer[3], answer[2]};
     status = answer[6];
-    if (!complete) begin
+    if (found != 7) begin
       status = 8'hff;
     end else if (answer[0] !== frame[0] || answer[1] !== frame[1]) begin
       board::fail($sformatf("ring frame came back with header %h %h, sent %h %h", answer[0], answer[1],
@@ -136,17 +133,29 @@ module cbus_tb_ring
     ok = status[2:0] === 3'b001;
   endtask
 
+  // a frame sent too soon after a ring reset, with the number of its bytes that came back
+  task automatic early(logic write, logic [7:0] addr, logic [31:0] wdata, output int found,
+                       output logic [7:0] status);
+    logic [7:0] frame [7];
+    logic [7:0] answer [7];
+    longint first;
+    build(write, NODE, addr, wdata, frame);
+    send(frame, first);
+    collect(first, answer, found);
+    status = answer[6];
+  endtask
+
   // frames for another node pass unchanged
   task automatic pass_through(logic [6:0] node);
     logic [7:0] frame [7];
     logic [7:0] answer [7];
-    logic complete;
+    int found;
     longint first;
     build(1'b1, node, 8'h02, $urandom(), frame);
     frame[6] = 8'($urandom_range(255, 0));
     send(frame, first);
-    collect(first, answer, complete);
-    if (!complete || answer != frame) begin
+    collect(first, answer, found);
+    if (found != 7 || answer != frame) begin
       board::fail($sformatf("frame for node %0d did not pass unchanged", node));
     end
   endtask
@@ -155,7 +164,7 @@ module cbus_tb_ring
   task automatic three_frames(logic [31:0] data, output logic [7:0] status [3], output logic [31:0] rdata [3]);
     logic [7:0] frame [3][7];
     logic [7:0] answer [7];
-    logic complete;
+    int found;
     longint first [3];
     build(1'b1, NODE, 8'h02, data, frame[0]);
     build(1'b0, NODE, 8'h02, 32'h0, frame[1]);
@@ -170,8 +179,8 @@ module cbus_tb_ring
     end
     drive(1'b0, 8'h00);
     for (int f = 0; f < 3; f++) begin
-      collect(first[f], answer, complete);
-      status[f] = complete ? answer[6] : 8'hff;
+      collect(first[f], answer, found);
+      status[f] = found == 7 ? answer[6] : 8'hff;
       rdata[f] = {answer[5], answer[4], answer[3], answer[2]};
     end
   endtask

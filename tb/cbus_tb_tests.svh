@@ -1,5 +1,5 @@
 localparam int CORE_RESET_CYCLES = 8;
-localparam real RING_RESET_NS = 200.0;
+localparam real RING_RESET_NS = 50.0;
 
 localparam logic [7:0] REG_ID = 8'h00;
 localparam logic [7:0] REG_CTRL = 8'h01;
@@ -70,6 +70,9 @@ task automatic test_workload();
   $display("workload window %0d cycles: %0d commands presented, %0d words pushed", window, commands, words);
   $display("FIGURE cmd_per_cycle %0.4f", real'(commands) / real'(window));
   $display("FIGURE push_per_cycle %0.4f", real'(words) / real'(window));
+  if (commands * 4 < window * 7 || words * 4 < window * 7) begin
+    board::fail("the sustained workload is below 1.75 commands or pushed words per cycle");
+  end
 endtask
 
 // accept edge to the first cycle with T_cmd_valid high, idle fabric
@@ -221,6 +224,43 @@ task automatic test_collide();
   end
   knobs::pull_req_hold[5] = 1'b0;
   drain(20000);
+  queue_fill();
+  length_fifo_fill();
+endtask
+
+// A coprocessor that returns command credits at once takes writes until the write-length FIFO is full,
+// while the engine holds the write data back.
+task automatic length_fifo_fill();
+  set_modes(PLAN);
+  full_rate();
+  for (int t = 0; t < TARGETS; t++) begin
+    knobs::early_credit[t] = 1'b1;
+    knobs::pull_data_hold[t] = 1'b1;
+    post_bursts(t, t, 1'b1, 24, 1);
+    cycles(500);
+    if (board::writes[t].size() != 16) begin
+      board::fail($sformatf("target %0d: %0d writes presented without data, the write-length FIFO holds 16",
+                            t, board::writes[t].size()));
+    end
+    knobs::pull_data_hold[t] = 1'b0;
+    drain(6000);
+    knobs::early_credit[t] = 1'b0;
+  end
+endtask
+
+// each queue filled to its last entry by single grants while its coprocessor returns no credit
+task automatic queue_fill();
+  set_modes(PLAN);
+  full_rate();
+  for (int t = 0; t < TARGETS; t++) begin
+    knobs::credit_rate_pct[t] = 0;
+    post_bursts(t, t, 1'b0, 30, 1);
+  end
+  cycles(400);
+  for (int t = 0; t < TARGETS; t++) begin
+    knobs::credit_rate_pct[t] = 100;
+  end
+  drain(6000);
 endtask
 
 function automatic int presented_unpulled();
@@ -236,25 +276,110 @@ function automatic int presented_unpulled();
   return count;
 endfunction
 
-// engines 0 and 1 on hash, engine 2 on qdr0
+// engines 0 and 1 on hash, engine 2 on qdr0, which round-robin alone would lock engine 1 out of
 task automatic test_fairness();
+  longint total;
+  int waited;
   power_up();
   full_rate();
-  board::overtake_limit = 7;
+  board::overtake_limit = 2;
   knobs::mode[0] = FIXED;
   knobs::fixed_target[0] = 3;
   knobs::mode[1] = FIXED;
   knobs::fixed_target[1] = 3;
   knobs::mode[2] = FIXED;
   knobs::fixed_target[2] = 0;
-  cycles(1500);
+  waited = 0;
+  while (board::hash_count[0] + board::hash_count[1] < 400 && waited < 4000) begin
+    cycles(1);
+    waited++;
+  end
   knobs::stop = 1'b1;
   drain(4000);
+  total = board::hash_count[0] + board::hash_count[1];
   $display("hash commands: engine 0 %0d, engine 1 %0d, longest runs %0d and %0d",
            board::hash_count[0], board::hash_count[1], board::hash_max_run[0], board::hash_max_run[1]);
-  if (board::hash_count[1] * 3 < board::hash_count[0] || board::hash_count[0] * 3 < board::hash_count[1]) begin
-    board::fail("hash grants are not shared between engines 0 and 1");
+  if (total < 400) begin
+    board::fail($sformatf("only %0d hash commands in %0d cycles", total, waited));
   end
+  if (board::hash_count[0] * 100 < total * 45 || board::hash_count[0] * 100 > total * 55) begin
+    board::fail("hash grants are not shared evenly between engines 0 and 1");
+  end
+  knobs::stop = 1'b0;
+  board::overtake_limit = 14;
+  pull_credit_bound();
+endtask
+
+// A write that waits for a pull credit keeps its mask bit clear, so every other engine is granted its
+// target once and then waits with it.
+task automatic pull_credit_bound();
+  command write;
+  int start;
+  int granted [ENGINES];
+  int still;
+  int waited;
+  logic reported;
+  set_modes(PLAN);
+  knobs::pull_req_hold[3] = 1'b1;
+  post_bursts(3, 2, 1'b1, 24, 1);
+  still = 0;
+  waited = 0;
+  while (still < 100 && waited < 2000) begin
+    cycles(1);
+    waited++;
+    still = cmd_ready[3] === 1'b0 ? still + 1 : 0;
+  end
+  if (g_engine[3].u_engine.free()) begin
+    board::fail("every dram write was granted behind a held pull request");
+  end
+
+  write = single(0, 0, 1'b1, 1, 32'h0000_0b00);
+  plan(write);
+  waited = 0;
+  do begin
+    cycles(1);
+    waited++;
+  end while (!g_engine[0].u_engine.free() && waited < 50);
+  start = board::shown[0].size();
+  post_bursts(1, 0, 1'b0, 4, 1);
+  post_bursts(2, 0, 1'b0, 4, 1);
+  reported = 1'b0;
+  for (int i = 0; i < 300; i++) begin
+    cycles(1);
+    #1;
+    if (i >= 100 && !reported && (cmd_ready[1] !== 1'b0 || cmd_ready[2] !== 1'b0)) begin
+      board::fail("cmd_ready of engine 1 or 2 rose while engine 0 waited for a pull credit");
+      reported = 1'b1;
+    end
+  end
+  for (int e = 0; e < ENGINES; e++) begin
+    granted[e] = 0;
+  end
+  for (int i = start; i < board::shown[0].size(); i++) begin
+    if (board::shown[0][i] == write) begin
+      board::fail("engine 0's write was granted with no pull credit left");
+    end
+    granted[board::shown[0][i].engine]++;
+  end
+  $display("pull credit bound: engines 1 and 2 granted qdr0 %0d and %0d times while engine 0 waited",
+           granted[1], granted[2]);
+  if (granted[1] > 1 || granted[2] > 1) begin
+    board::fail("engine 1 or 2 was granted qdr0 twice while engine 0's write waited");
+  end
+
+  start = board::shown[0].size();
+  knobs::pull_req_hold[3] = 1'b0;
+  waited = 0;
+  while (board::shown[0].size() == start && waited < 1000) begin
+    cycles(1);
+    waited++;
+  end
+  if (board::shown[0].size() == start) begin
+    board::fail("no qdr0 command after the held pull request moved");
+  end else if (board::shown[0][start] != write) begin
+    board::fail($sformatf("%s was granted qdr0 ahead of engine 0's waiting write", board::shown[0][start].show()));
+  end
+  drain(6000);
 endtask
 
 task automatic post_bursts(int engine, int target, logic write, int count, int length);
@@ -333,6 +458,169 @@ task automatic test_stream();
   post_bursts(3, 2, 1'b0, 2, 16);
   drain(6000);
   knobs::pull_data_gap_pct[2] = 0;
+
+  push_order_case();
+  round_robin_case();
+  pull_order_case();
+  error_flag_reuse();
+endtask
+
+function automatic int bus_of(command c);
+  for (int b = 0; b < 2; b++) begin
+    if (board::on_bus[b] != null) begin
+      if (board::on_bus[b].cmd == c) begin
+        return b;
+      end
+    end
+  end
+  return -1;
+endfunction
+
+// one bus carries a long burst while the other takes the single-word bursts of two targets in turn
+task automatic round_robin_case();
+  command first;
+  command long_read;
+  int waited;
+  set_modes(PLAN);
+  knobs::push_ready_pct = 0;
+  first = single(0, 0, 1'b0, 1, 32'h0000_0f00);
+  long_read = single(1, 2, 1'b0, 16, 32'h0000_0f10);
+  plan(first);
+  waited = 0;
+  while (bus_of(first) < 0 && waited < 300) begin
+    cycles(1);
+    waited++;
+  end
+  plan(long_read);
+  waited = 0;
+  while (bus_of(long_read) < 0 && waited < 300) begin
+    cycles(1);
+    waited++;
+  end
+  $display("round robin: single-word burst on bus %0d, long burst on bus %0d", bus_of(first), bus_of(long_read));
+  post_bursts(2, 0, 1'b0, 10, 1);
+  post_bursts(3, 1, 1'b0, 10, 1);
+  waited = 0;
+  while (!(all_produced() && engine_idle(2) && engine_idle(3)) && waited < 1000) begin
+    cycles(1);
+    waited++;
+  end
+  cycles(30);
+  knobs::push_ready_pct = 100;
+  drain(2000);
+endtask
+
+// Failed and good bursts pass through every index FIFO entry several times. The coprocessors answer
+// late enough to keep each FIFO full, so an entry is handed out again while the entries just ahead of
+// it still wait for their words.
+task automatic error_flag_reuse();
+  set_modes(PLAN);
+  knobs::err_pct = 30;
+  for (int t = 0; t < TARGETS; t++) begin
+    knobs::read_latency[t] = 14;
+  end
+  for (int e = 0; e < ENGINES; e++) begin
+    post_bursts(e, e % 4, 1'b0, 24, 1);
+  end
+  drain(6000);
+  full_rate();
+
+  // Every entry then holds a complete failed burst behind push_ready low, and each entry freed on
+  // release is handed out again while the later ones still wait. Each pass hands out 28 entries per
+  // target, so the second starts twelve entries on and covers the entries that the first reuses last.
+  for (int pass = 0; pass < 2; pass++) begin
+    knobs::err_pct = 100;
+    knobs::push_ready_pct = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      post_bursts(e, e % 4, 1'b0, 14, 4);
+    end
+    cycles(600);
+    for (int t = 0; t < TARGETS; t++) begin
+      if (board::reads[t].size() != 16) begin
+        board::fail($sformatf("target %0d: %0d reads presented while no burst could leave, the index FIFO holds 16",
+                              t, board::reads[t].size()));
+      end
+    end
+    knobs::push_ready_pct = 100;
+    drain(6000);
+  end
+  full_rate();
+endtask
+
+function automatic logic read_done(command c);
+  for (int i = 0; i < board::reads[c.target].size(); i++) begin
+    if (board::reads[c.target][i].cmd == c) begin
+      return 1'b0;
+    end
+  end
+  return c.presented;
+endfunction
+
+// two reads of one engine and target can finish out of order when it is ready on bus 1 only
+task automatic push_order_case();
+  command first;
+  command second;
+  int waited;
+  set_modes(PLAN);
+  knobs::push_ready_pinned[0] = 1'b1;
+  knobs::push_ready_pin[0] = 2'b10;
+  first = single(0, 0, 1'b0, 1, 32'h0000_0500);
+  second = single(0, 0, 1'b0, 1, 32'h0000_0501);
+  plan(first);
+  plan(second);
+  waited = 0;
+  while (!(second.presented && all_produced()) && waited < 300) begin
+    cycles(1);
+    waited++;
+  end
+  if (!second.presented) begin
+    board::fail("the two qdr0 reads of engine 0 were not presented");
+  end
+  cycles(20);
+  $display("push order: first read %s, second read %s while bus 0 was held",
+           read_done(first) ? "done" : "waiting", read_done(second) ? "done" : "waiting");
+  knobs::push_ready_pinned[0] = 1'b0;
+  drain(2000);
+endtask
+
+// engine 1 offers its word at once, engine 0 twenty cycles late, and only engine 0's is taken first
+task automatic pull_order_case();
+  command first;
+  command second;
+  int waited;
+  logic reported;
+  set_modes(PLAN);
+  knobs::pull_data_hold[0] = 1'b1;
+  first = single(0, 0, 1'b1, 1, 32'h0000_0600);
+  second = single(1, 0, 1'b1, 1, 32'h0000_0601);
+  second.delay = 4;
+  plan(first);
+  plan(second);
+  reported = 1'b0;
+  waited = 0;
+  while (!(engine_owed(0) > 0 && engine_owed(1) > 0) && waited < 200) begin
+    cycles(1);
+    waited++;
+  end
+  if (engine_owed(0) == 0 || engine_owed(1) == 0) begin
+    board::fail("engines 0 and 1 did not both take their pull requests");
+  end
+  for (int i = 0; i < 20 || (engine_owed(0) > 0 && i < 100); i++) begin
+    if (i == 20) begin
+      knobs::pull_data_hold[0] = 1'b0;
+    end
+    cycles(1);
+    #1;
+    if (engine_owed(0) > 0 && pull_data_ready[1] !== 1'b0 && !reported) begin
+      board::fail("pull_data_ready[1] rose before engine 0's word of the older burst was taken");
+      reported = 1'b1;
+    end
+  end
+  knobs::pull_data_hold[0] = 1'b0;
+  drain(2000);
+  if (!(first.presented && second.presented && first.arrival < second.arrival)) begin
+    board::fail("the qdr0 writes of engines 0 and 1 were not presented in posting order");
+  end
 endtask
 
 // ring registers and counters
@@ -395,6 +683,7 @@ task automatic test_ring();
   logic ok;
   logic [7:0] status [3];
   logic [31:0] words [3];
+  logic [31:0] counts [16];
   power_up();
   cycles(20);
 
@@ -425,15 +714,19 @@ task automatic test_ring();
   u_ring.pass_through(7'd0);
   u_ring.pass_through(7'd2);
   u_ring.pass_through(7'd127);
-  u_ring.three_frames(32'h7777_1234, status, words);
-  if (status[0][2:0] !== 3'b001 || status[1][2:0] !== 3'b001) begin
-    board::fail($sformatf("back-to-back frames gave status %b and %b", status[0][2:0], status[1][2:0]));
-  end
-  if (words[1] !== 32'h7777_1234) begin
-    board::fail($sformatf("read right behind a write of SCRATCH gave %h", words[1]));
-  end
-  if (status[2][0] !== 1'b0) begin
-    board::fail("a third frame was taken while two were held");
+  // the gap moves the frames across every phase of the core clock
+  for (int gap = 0; gap < 12; gap++) begin
+    repeat (gap % 7) @(posedge clk_ring);
+    u_ring.three_frames(32'h7777_1234 + 32'(gap << 8), status, words);
+    if (status[0][2:0] !== 3'b001 || status[1][2:0] !== 3'b001) begin
+      board::fail($sformatf("back-to-back frames gave status %b and %b", status[0][2:0], status[1][2:0]));
+    end
+    if (words[1] !== 32'h7777_1234 + 32'(gap << 8)) begin
+      board::fail($sformatf("read right behind a write of SCRATCH gave %h", words[1]));
+    end
+    if (status[2][0] !== 1'b0) begin
+      board::fail("a third frame was taken while two were held");
+    end
   end
 
   // counters clear to zero and then count every event of a traffic run
@@ -448,10 +741,17 @@ task automatic test_ring();
   knobs::err_pct = 10;
   random_traffic(25);
   drain(20000);
+  both_buses_fail();
+
+  // Stop every engine before the counters are disabled, so that no event falls between the last count
+  // of the testbench and the write of CTRL.
+  set_modes(IDLE);
+  drain(2000);
   cycles(20);
   ring_check_write(REG_CTRL, 32'h0, "CTRL disable");
   for (int i = 0; i < 16; i++) begin
     ring_read(REG_COUNT + 8'(i), data, ok);
+    counts[i] = data;
     if (!ok) begin
       board::fail($sformatf("ring read of counter %0d reported an error", i));
     end else if (expected_count(i) != 32'hffff_ffff && data !== expected_count(i)) begin
@@ -470,6 +770,20 @@ task automatic test_ring();
     end
   end
 
+  // disabled counters hold under traffic
+  moderate_pressure();
+  knobs::err_pct = 10;
+  random_traffic(6);
+  drain(20000);
+  set_modes(IDLE);
+  cycles(20);
+  for (int i = 0; i < 16; i++) begin
+    ring_read(REG_COUNT + 8'(i), data, ok);
+    if (!ok || data !== counts[i]) begin
+      board::fail($sformatf("counter %0d moved from %0d to %0d while CTRL bit 0 was 0", i, counts[i], data));
+    end
+  end
+
   // sticky push error flags, cleared by writing ones
   ring_read(REG_ERR, data, ok);
   if (data !== {28'h0, board::err_targets}) begin
@@ -477,6 +791,8 @@ task automatic test_ring();
   end
   ring_check_write(REG_ERR, data, "ERR");
   ring_expect(REG_ERR, 32'h0, "ERR after clearing");
+
+  queue_full_counters();
 
   // a core reset sets configuration to its reset values while the ring goes on
   ring_check_write(REG_SCRATCH, 32'h0bad_f00d, "SCRATCH");
@@ -490,6 +806,84 @@ task automatic test_ring();
   ring_check_write(REG_SCRATCH, 32'h600d_cafe, "SCRATCH");
   ring_reset(RING_RESET_NS);
   ring_expect(REG_SCRATCH, 32'h600d_cafe, "SCRATCH after a ring reset");
+endtask
+
+// Each queue is filled to its last entry with nobody left waiting, and then one engine waits for it.
+task automatic queue_full_counters();
+  logic [31:0] param;
+  logic [31:0] data;
+  logic ok;
+  int depth;
+  longint posted_at;
+  ring_read(REG_PARAM, param, ok);
+  depth = int'(param[7:0]);
+  set_modes(PLAN);
+  full_rate();
+  for (int t = 0; t < TARGETS; t++) begin
+    knobs::credit_rate_pct[t] = 0;
+    post_bursts(t, t, 1'b0, CMD_CREDITS + depth, 1);
+  end
+  cycles(300);
+  for (int t = 0; t < TARGETS; t++) begin
+    if (!engine_idle(t) || board::delivered[t] == 0) begin
+      board::fail($sformatf("target %0d: %0d commands did not all fit in its credits and queue", t,
+                            CMD_CREDITS + depth));
+    end
+  end
+  ring_check_write(REG_CTRL, 32'h3, "CTRL clear and enable");
+  cycles(100);
+  for (int t = 0; t < TARGETS; t++) begin
+    ring_read(REG_COUNT + 8'(10 + t), data, ok);
+    if (!ok || data > 32'd2) begin
+      board::fail($sformatf("counter %0d is %0d with queue %0d full and no engine waiting", 10 + t, data, t));
+    end
+  end
+
+  posted_at = board::cycle;
+  for (int t = 0; t < TARGETS; t++) begin
+    post_bursts(t + 4, t, 1'b0, 1, 1);
+  end
+  cycles(200);
+  for (int t = 0; t < TARGETS; t++) begin
+    ring_read(REG_COUNT + 8'(10 + t), data, ok);
+    if (!ok || data < 32'd200 || data > 32'(board::cycle - posted_at)) begin
+      board::fail($sformatf("counter %0d is %0d after an engine waited %0d cycles for full queue %0d",
+                            10 + t, data, board::cycle - posted_at, t));
+    end
+  end
+  ring_check_write(REG_CTRL, 32'h0, "CTRL disable");
+  for (int t = 0; t < TARGETS; t++) begin
+    knobs::credit_rate_pct[t] = 100;
+  end
+  drain(6000);
+endtask
+
+// two failed bursts stall on both buses together and then leave in the same cycle
+task automatic both_buses_fail();
+  command first;
+  command second;
+  int waited;
+  set_modes(PLAN);
+  full_rate();
+  knobs::err_pct = 100;
+  knobs::push_ready_pct = 0;
+  first = single(0, 0, 1'b0, 1, 32'h0000_0e00);
+  second = single(1, 1, 1'b0, 1, 32'h0000_0e01);
+  plan(first);
+  plan(second);
+  waited = 0;
+  while (!(first.presented && second.presented && all_produced()) && waited < 300) begin
+    cycles(1);
+    waited++;
+  end
+  cycles(20);
+  knobs::err_pct = 0;
+  knobs::push_ready_pct = 100;
+  drain(2000);
+  if (board::push_error_cycles >= board::push_errors) begin
+    board::fail($sformatf("%0d failed bursts in %0d cycles, none left on both buses together",
+                          board::push_errors, board::push_error_cycles));
+  end
 endtask
 
 // a register access during a core reset comes back with the error status
@@ -516,6 +910,9 @@ task automatic test_reset_core();
     core_reset_mid_traffic(phase);
     drain(20000);
   end
+  reads_across_reset();
+  pull_across_reset();
+  moderate_pressure();
   ring_during_core_reset();
   ring_expect(REG_SCRATCH, 32'h0, "SCRATCH after a ring access in core reset");
   random_traffic(40);
@@ -552,6 +949,87 @@ task automatic core_reset_in_ring(logic write, int offset);
   end else if (data !== 32'h0 && !(write && data === sent)) begin
     board::fail($sformatf("SCRATCH is %h after a core reset at cycle %0d of a ring %s", data, offset,
                           write ? "write" : "read"));
+  end
+endtask
+
+// reads of every target are in flight at the reset, and each engine reads in the first cycle with cmd_ready
+task automatic reads_across_reset();
+  command after [ENGINES];
+  int waited;
+  logic spread;
+  set_modes(PLAN);
+  knobs::push_ready_pct = 0;
+  for (int e = 0; e < ENGINES; e++) begin
+    post_bursts(e, e % 4, 1'b0, 1, 2);
+    post_bursts(e, (e + 1) % 4, 1'b0, 1, 2);
+  end
+  waited = 0;
+  do begin
+    cycles(1);
+    waited++;
+    spread = 1'b1;
+    for (int t = 0; t < TARGETS; t++) begin
+      if (board::reads[t].size() == 0) begin
+        spread = 1'b0;
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!engine_idle(e)) begin
+        spread = 1'b0;
+      end
+    end
+  end while (!spread && waited < 500);
+  if (!spread) begin
+    board::fail("reads were not in flight at every target before the core reset");
+  end
+
+  core_reset(CORE_RESET_CYCLES, -1);
+  knobs::push_ready_pct = 100;
+  for (int e = 0; e < ENGINES; e++) begin
+    after[e] = single(e, (e + 2) % 4, 1'b0, 1, 32'h0000_0c00 + 32'(e));
+    plan(after[e]);
+  end
+  wait_open();
+  cycles(10);
+  for (int e = 0; e < ENGINES; e++) begin
+    if (after[e].accept_cycle != release_edge + first_ready) begin
+      board::fail($sformatf("engine %0d: read taken %0d cycles after the release, cmd_ready rose after %0d",
+                            e, after[e].accept_cycle - release_edge, first_ready));
+    end
+  end
+  drain(3000);
+  for (int e = 0; e < ENGINES; e++) begin
+    if (!read_done(after[e])) begin
+      board::fail($sformatf("engine %0d: first read after the core reset did not return", e));
+    end
+  end
+endtask
+
+// the engine drops a pull request that it took before the reset, and the next write carries its own word
+task automatic pull_across_reset();
+  command earlier;
+  command after;
+  int waited;
+  set_modes(PLAN);
+  knobs::pull_data_hold[0] = 1'b1;
+  earlier = single(0, 0, 1'b1, 1, 32'h0000_0d00);
+  plan(earlier);
+  waited = 0;
+  while (engine_owed(0) == 0 && waited < 300) begin
+    cycles(1);
+    waited++;
+  end
+  if (engine_owed(0) == 0) begin
+    board::fail("engine 0 never took the pull request of its write");
+  end
+  core_reset(CORE_RESET_CYCLES, -1);
+  knobs::pull_data_hold[0] = 1'b0;
+  after = single(0, 0, 1'b1, 1, 32'h0000_0d01);
+  plan(after);
+  wait_open();
+  drain(3000);
+  if (!after.presented) begin
+    board::fail("the first write after the core reset was not presented");
   end
 endtask
 
@@ -599,6 +1077,30 @@ task automatic ring_reset_sweep(logic write, int offset);
   end
 endtask
 
+task automatic early_frame(int settle);
+  logic [31:0] previous;
+  logic [31:0] sent;
+  logic [7:0] status;
+  int found;
+  previous = 32'h0dd0_0000 + 32'(settle);
+  sent = 32'hea71_0000 + 32'(settle);
+  ring_check_write(REG_SCRATCH, previous, "SCRATCH");
+  ring_reset(RING_RESET_NS, settle);
+  u_ring.early(1'b1, REG_SCRATCH, sent, found, status);
+  if (settle < 2 || found == 0) begin
+    if (found != 0) begin
+      board::fail($sformatf("%0d bytes of a frame with its header at ring edge %0d after the reset came back",
+                            found, settle + 2));
+    end
+    ring_expect(REG_SCRATCH, previous, "SCRATCH after a dropped frame");
+  end else if (found != 7 || status[2:0] !== 3'b001) begin
+    board::fail($sformatf("frame with its header at ring edge 4 after the reset came back with %0d bytes, status %b",
+                          found, status[2:0]));
+  end else begin
+    ring_expect(REG_SCRATCH, sent, "SCRATCH after a frame served at ring edge 4");
+  end
+endtask
+
 task automatic test_reset_ring();
   power_up();
   cycles(100);
@@ -609,7 +1111,12 @@ task automatic test_reset_ring();
     ring_reset_sweep(1'b0, offset);
   end
 
-  // a frame in the first ring cycle after the release, at several phases of the release
+  // headers at the second and third ring edge after the rise are dropped whole, at the fourth either way
+  for (int settle = 0; settle < 3; settle++) begin
+    early_frame(settle);
+  end
+
+  // a frame in the first ring cycle after the reset ends, at several phases of the release
   for (int shift = 0; shift < 4; shift++) begin
     ring_check_write(REG_SCRATCH, 32'h7e57_0000 + 32'(shift), "SCRATCH");
     cycles(shift);
@@ -617,6 +1124,18 @@ task automatic test_reset_ring();
     ring_expect(REG_SCRATCH, 32'h7e57_0000 + 32'(shift), "SCRATCH in the first frame after a ring reset");
   end
   drain(30000);
+endtask
+
+// the core may still be in reset, and then the frame is served with the error bit
+task automatic first_frame_after_both();
+  logic [31:0] data;
+  logic [7:0] status;
+  u_ring.transfer(1'b0, REG_ID, 32'h0, data, status);
+  if (status[2:0] === 3'b001 && data !== 32'h4342_5553 || status[2:0] === 3'b011 && data !== 32'h0
+      || status[2:0] !== 3'b001 && status[2:0] !== 3'b011) begin
+    board::fail($sformatf("first ring read of ID after both resets gave %h with status %s", data,
+                          u_ring.status_text(status)));
+  end
 endtask
 
 task automatic test_reset_both();
@@ -648,6 +1167,7 @@ task automatic test_reset_both();
       begin
         #(period_ns * (1 + phase));
         ring_reset(RING_RESET_NS);
+        first_frame_after_both();
       end
     join
     drain(20000);
