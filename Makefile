@@ -121,6 +121,8 @@ ci:
 	$(MAKE) check_floorplan_bad
 	$(MAKE) tree_budget
 	$(MAKE) tree_budget_bad
+	$(MAKE) xprop
+	$(MAKE) xprop_bad
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG)
