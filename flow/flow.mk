@@ -1,5 +1,8 @@
 OPENROAD ?= openroad
 
+# The tree builder trades skew for slack unless its own -max_skew bounds it.
+CTS_ARGS ?= -max_skew 0.3
+
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= $(THREADS)
 PNR_NETLIST ?= $(SYNTH_NETLIST)
@@ -8,11 +11,14 @@ PNR_IMAGE ?= runs/cbus_placed.png
 PNR_LOG_DIR = $(PNR_DIR)/logs
 
 PNR_LIBS = $(LIB_SLOW) $(KIT_SRAM_LIBS)
+LIB_FAST := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+PNR_LIBS_FAST = $(LIB_FAST) $(KIT_SRAM_LIBS)
 PNR_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM_LEFS)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) THREADS=$(PNR_THREADS) \
-          NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) LIB_FILES="$(PNR_LIBS)" LEF_FILES="$(PNR_LEFS)"
+          NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) LIB_FILES="$(PNR_LIBS)" LEF_FILES="$(PNR_LEFS)" \
+          FAST_LIB_FILES="$(PNR_LIBS_FAST)" CTS_ARGS="$(CTS_ARGS)"
 
 # Each stage reads the database of the one before. A failed stage shows the end of its log.
 define run_stage
@@ -65,3 +71,55 @@ check_floorplan_bad: $(KIT_SRAM_LEFS)
 	@grep -q 'push buffer .* orientation' $(PNR_DIR)/check_floorplan_bad.log
 	@grep -q 'not on the south edge' $(PNR_DIR)/check_floorplan_bad.log
 	@echo "check_floorplan rejects tests/cases/floorplan_bad.def"
+
+# scan stitching, clock tree and routing
+.PHONY: scan_stitch check_scan_bad cts route_global route_detail final gds
+
+FINAL_BASE = $(PNR_DIR)/cbus_final
+KLAYOUT ?= klayout
+LAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_SRAMS:%=$(KIT_SRAM_DIR)/gds/%.gds)
+CORNERS := slow fast
+
+scan_stitch: $(PNR_DIR)/7_scan_stitch.odb
+cts: $(PNR_DIR)/8_cts.odb $(CORNERS:%=$(PNR_DIR)/reports/8_cts.clocks.%.txt)
+route_global: $(PNR_DIR)/9_route_global.odb
+route_detail: $(PNR_DIR)/10_route_detail.odb
+final: $(FINAL_BASE).odb $(CORNERS:%=$(PNR_DIR)/reports/cbus_final.clocks.%.txt)
+gds: $(FINAL_BASE).gds
+
+$(PNR_DIR)/7_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/6_place_detail.odb
+	$(call run_stage,scan_stitch)
+
+# The chain trace refuses a stitched database in which two flops of a chain changed places.
+check_scan_bad: $(PNR_DIR)/7_scan_stitch.odb
+	@! $(PNR_ENV) $(ROUTER) -exit tests/cases/scan_chain_swapped.tcl > $(PNR_LOG_DIR)/check_scan_bad.log 2>&1
+	@grep -q 'scan chain 2 traced' $(PNR_LOG_DIR)/check_scan_bad.log
+	@echo "the chain trace rejects tests/cases/scan_chain_swapped.tcl"
+
+$(PNR_DIR)/8_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/7_scan_stitch.odb
+	$(call run_stage,cts)
+
+$(PNR_DIR)/9_route_global.odb: flow/route_global.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/8_cts.odb
+	$(call run_stage,route_global)
+
+$(PNR_DIR)/10_route_detail.odb: flow/route_detail.tcl $(FLOW_COMMON) $(PNR_DIR)/9_route_global.odb
+	$(call run_stage,route_detail)
+	@test -f $(PNR_DIR)/reports/10_route_detail.drc.rpt && test ! -s $(PNR_DIR)/reports/10_route_detail.drc.rpt \
+	  || { echo "route_detail: violations left, see $(PNR_DIR)/reports/10_route_detail.drc.rpt"; exit 1; }
+
+$(FINAL_BASE).odb $(FINAL_BASE).def $(FINAL_BASE).spef &: flow/final.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/10_route_detail.odb
+	$(call run_stage,final)
+
+# Clock latency and skew, one corner a session.
+$(PNR_DIR)/reports/%.clocks.slow.txt $(PNR_DIR)/reports/%.clocks.fast.txt: flow/clock_report.tcl $(FLOW_COMMON) $(PNR_DIR)/%.odb
+	@for corner in $(CORNERS); do \
+	  CORNER=$$corner STAGE=$* $(PNR_ENV) $(ROUTER) -exit flow/clock_report.tcl \
+	    > $(PNR_LOG_DIR)/clock_report_$*_$$corner.log 2>&1 \
+	    || { tail -n 30 $(PNR_LOG_DIR)/clock_report_$*_$$corner.log; exit 1; }; \
+	done
+
+$(FINAL_BASE).gds: flow/gds.py $(FINAL_BASE).def $(KIT_SRAM_LEFS)
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FINAL_BASE).def -rd out_file=$@ -rd tech_file=$(LAYOUT_TECH) \
+	  -rd lef_files="$(PNR_LEFS)" -rd gds_files="$(KIT_GDS)" > $(PNR_LOG_DIR)/gds.log 2>&1 \
+	  || (tail -n 20 $(PNR_LOG_DIR)/gds.log; exit 1)

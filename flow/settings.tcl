@@ -68,3 +68,40 @@ set place_density 0.55
 # detailed placement
 set tie_padding 1
 set congestion_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# scan stitching
+set scan_chain_count 16
+set scan_domain_order {half qtr core ring}
+set ring_domain ring
+set divider_domains {*u_half_gate* half *u_qtr_gate* qtr *u_ring_mux* ring}
+set sync_first_pattern *sync_stage1*
+set sync_second_pattern *sync_stage2*
+set scan_strip_height 30
+set lockup_cell sky130_fd_sc_hd__dlxtn_1
+set scan_port_buffer sky130_fd_sc_hd__buf_2
+
+# clock tree
+set divider_gates {*u_half_gate* *u_qtr_gate*}
+set divider_spacing 8
+set setup_margin 0.0
+set hold_margin 0.1
+set clock_insertion_limit 3.5
+set clock_sink_slew 0.2
+set clock_buffer_steps {
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+  sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
+set clock_skew_limit 0.6
+
+# global route
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# detailed route
+set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+set route_slew_margin 10
+set route_cap_margin 10
+set route_repair_rounds 5
+
+# fill
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

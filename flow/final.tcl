@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_corners
+read_db $results/10_route_detail.odb
+setup_timing
+read_constraints_with_tree
+
+# fill
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $results/cbus_final.odb
+write_def $results/cbus_final.def
+write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $results/cbus_final.v
+
+# checks
+trace_scan_chains $results/7_scan_stitch.chains
+check_antennas -report_file $reports/cbus_final.antennas.rpt
+drt::check_drc -output_file $reports/cbus_final.drc.rpt
+
+# timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/cbus_final.spef
+read_spef -corner slow $results/cbus_final.spef
+read_spef -corner fast $results/cbus_final.spef
+report_placement cbus_final
+report_worst_slack -min -digits 3
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
+  -corner fast > $reports/cbus_final.hold.txt
