@@ -69,6 +69,13 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "both resets come from outside pins, are asserted asynchronously and are released through a synchronizer in each domain that they clear"
 
+# Chain 15 holds only ring-domain flops, so its last flop drives scan_out[15] in every mode.
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out*"]
+reason = "scan outputs are read only in shift mode, where every flop shifts on scan_clk; in functional mode the tester ignores them"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.req", "u_ring_resp.ack"]
@@ -84,3 +91,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched by location after global placement, and the RTL ties the scan outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, so that the chain shifts without a hold race"
