@@ -2,7 +2,7 @@ package cbus_pkg;
 
   localparam int NUM_ENGINES = 8;
   localparam int NUM_TARGETS = 4;
-  localparam int CQ_DEPTH = 14;
+  localparam int CQ_DEPTH = 12;
   localparam int PULL_LIST_DEPTH = 16;
   localparam int IDX_DEPTH = 16;
   localparam int CMD_CREDITS = 8;
