@@ -124,8 +124,11 @@ ci:
 	$(MAKE) xprop
 	$(MAKE) xprop_bad
 
+# The own checks run whatever the sign-off command says, and the target fails if either failed.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) scan_shift scan_shift_bad xprop xprop_bad tree_budget tree_budget_bad check_floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYN_DIR) $(KIT_DIR)

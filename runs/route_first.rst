@@ -36,7 +36,7 @@ lowered to 12, the least that the range allows, which gives 35,671.
 Sign-off at depth 14
 --------------------
 
-Every check passed but three, and DRC was still running when this record was written::
+Every check passed but five (crossings, structure, electrical, drc and record)::
 
   PASS  slack        42 of 42 items passed
   PASS  clocks       19 of 19 items passed
@@ -53,13 +53,25 @@ Every check passed but three, and DRC was still running when this record was wri
   FAIL  electrical   16 of 19 items passed
         fail slew/func/ss_100C_1v60: 6 pins over; worst antbuf70737/A 0.8287 ns (at most 0.75)
         fail port_buffers: 93 ports meet logic with no buffer or pad between: cmd_ready[4], cmd_valid[2] ...
+  FAIL  drc          3 of 4 items passed
+        fail rule/npc.2: 1 of 'npc.2 : min. npc spacing ...' at (711.24, 1154.77) in cbus
+  ERROR record       runs/signoff.csv has no row for cbus
+  SIGNOFF FAIL cbus (not signed off): 25 passed; failed: crossings, drc, electrical, record; open: structure
+
+Sign-off's figures from that run: setup slack +0.394 ns and hold slack +0.045 ns (shift mode,
+ff_n40C_1v95), clock latency 3.887 ns and clock skew 0.491 ns as sign-off measures them,
+port skew 0.289 ns, 37,002 placed cells at 47.82%, 96.3 mW of which 62.5 mW is the SRAMs' stated
+5 mW each and their Liberty, and a static IR drop of 0.06%. The drop is fed over every met5
+strap, since no bump positions are given, so it shows little and is an estimate.
 
 The crossing is the ring-domain scan chain, whose last flop drives ``scan_out[15]``. The
 output is read only in shift mode, so the configuration now names it as a crossing of the
 scheme other. The lockup latches are now allowed with their reason. A run of those two checks
 alone on the same layout then passed. The slew misses sit behind antenna buffers that were
 added after the last electrical repair, and 93 ports reach logic without a buffer because the
-flow buffers only some of them. Both stay in ``signoff/pending`` for the next flow change.
+flow buffers only some of them. The npc.2 marker is a tie cell beside another cell, left by a
+legalization that ran without the tie padding. These three stay in ``signoff/pending`` for the
+next flow change, with the missing record, which waits for a full run on the current RTL.
 
 Own checks on the same layout
 -----------------------------
@@ -70,5 +82,4 @@ Own checks on the same layout
   builder's stock tree does not follow the planned trunk up the west margin, and the latest
   sinks sit in the north band's middle, about 3 mm from the pin. This is listed as pending.
 
-Not run: sign-off on the depth-12 layout, and the DRC verdict at depth 14 (see ``runs.rst``
-once it is known).
+Not run: sign-off on the depth-12 layout. Its figures above are the flow's own.

@@ -11,10 +11,20 @@ Run             Commit  Stage reached    WNS (ns)   TNS (ns)  Hold   Overflow (t
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 synth_first     8629818 detailed place   +0.322     0         \-     2,754             \-    33,073          not recorded
 place_depth14   efdcaba detailed place   +0.140     0         \-     2,562             \-    30,747          406,168
+route_depth14   a0d0f10 full sign-off    +0.394     0         +0.045 4,965 (adjusted)  1     37,002          458,695
+route_depth12   32e08b9 detailed route   +0.717     0         +0.081 5,051 (adjusted)  0     35,671          439,117
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
+
+The route_depth14 row takes sign-off's figures: setup and hold over both modes and all
+three corners, one npc.2 marker from sign-off's DRC, and sign-off's placed_cells. The
+route_depth12 row takes the flow's own figures, and its DRC count is the router's. The
+overflow of a routed run is the global router's count over its adjusted capacity, where every
+edge still had free tracks.
 
 Records:
 
 * ``synth_first.rst``: the first full-size synthesis at CQ_DEPTH 16, the trial placement, the
   queue-depth sweep and the synthesis margin for scan flops.
 * ``place_depth14.rst``: the placement at CQ_DEPTH 14 that the trial netlist rests on.
+* ``route_first.rst``: the first routed layout and full sign-off at depth 14, the insertion
+  delay miss, and the change to depth 12.
