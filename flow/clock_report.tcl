@@ -11,8 +11,8 @@ foreach lib $libraries {
 read_db $results/$stage.odb
 setup_timing
 read_constraints_with_tree
-if {[file exists $results/$stage.spef]} {
-  read_spef $results/$stage.spef
+if {[file exists $results/$stage.$corner.spef]} {
+  read_spef $results/$stage.$corner.spef
 } else {
   estimate_parasitics -placement
 }

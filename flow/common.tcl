@@ -33,6 +33,19 @@ proc read_corners {} {
   }
 }
 
+# Each corner is extracted with its own rules, the slow one with maximum and the fast one
+# with minimum wire RC, as sign-off extracts them.
+proc extract_corners {name} {
+  define_process_corner -ext_model_index 0 X
+  foreach corner {slow fast} {
+    extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
+    write_spef $::results/$name.$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::results/$name.$corner.spef
+  }
+}
+
 proc setup_timing {} {
   read_sdc $::env(SDC_FILE)
   source $::rc_script
@@ -72,7 +85,7 @@ proc scan_successors {net} {
         if {[regexp {__(buf|bufbuf|clkbuf|dlygate[0-9a-z]*|dlymetal[0-9a-z]*|clkdlybuf[0-9a-z]*)_[0-9]+$} $master_name]} {
           set output [[$inst findITerm X] getNet]
           set flip 0
-        } elseif {[regexp {__(inv|clkinv|clkinvlp)_[0-9]+$} $master_name]} {
+        } elseif {[regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $master_name]} {
           set output [[$inst findITerm Y] getNet]
           set flip 1
         } else {

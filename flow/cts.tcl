@@ -7,11 +7,53 @@ setup_timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# port buffers
+# Every port that meets logic gets a buffer of its own beside its pin, so that the cells
+# behind it see a known driver and load. Buffers that synthesis or repair put there count.
+# The new ones are held, since timing repair would otherwise take some of them out again.
+proc is_buffer {master_name} {
+  regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate[0-9a-z]*|clkdlybuf[0-9a-z]*|dlymetal[0-9a-z]*)_[0-9]+$} $master_name
+}
+
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set core [$block getCoreArea]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [string match clk_* [$bterm getName]] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0 || [llength [lmap iterm $iterms {expr {[is_buffer [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$added]
+  set inner [odb::dbNet_create $block port_buffer_${added}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells port_buffer_$added]
+  incr added
+}
+puts "cts: $added port buffers added"
+
 # divider gates at the root
 # The tree builder moves the gates into its own tree. Held at the pin, they added 0.2 ns
 # to the insertion delay of every domain, so they are only placed there to start from.
 set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set core [$block getCoreArea]
 set x [expr {[$core xMin] + round($divider_spacing * $dbu)}]
 foreach pattern $divider_gates {
   set matches [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]

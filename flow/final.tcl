@@ -20,11 +20,7 @@ check_antennas -report_file $reports/cbus_final.antennas.rpt
 drt::check_drc -output_file $reports/cbus_final.drc.rpt
 
 # timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/cbus_final.spef
-read_spef -corner slow $results/cbus_final.spef
-read_spef -corner fast $results/cbus_final.spef
+extract_corners cbus_final
 report_placement cbus_final
 report_worst_slack -min -digits 3
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \

@@ -1,7 +1,6 @@
 OPENROAD ?= openroad
 
-# The tree builder trades skew for slack unless its own -max_skew bounds it.
-CTS_ARGS ?= -max_skew 0.3
+include tools/layout.mk
 
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= $(THREADS)
@@ -16,7 +15,7 @@ PNR_LIBS_FAST = $(LIB_FAST) $(KIT_SRAM_LIBS)
 PNR_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM_LEFS)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 
-PNR_ENV = FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(PNR_DIR) THREADS=$(PNR_THREADS) \
+PNR_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) RESULTS_DIR=$(PNR_DIR) THREADS=$(PNR_THREADS) \
           NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) LIB_FILES="$(PNR_LIBS)" LEF_FILES="$(PNR_LEFS)" \
           FAST_LIB_FILES="$(PNR_LIBS_FAST)" CTS_ARGS="$(CTS_ARGS)"
 
@@ -108,7 +107,7 @@ $(PNR_DIR)/10_route_detail.odb: flow/route_detail.tcl $(FLOW_COMMON) $(PNR_DIR)/
 	@test -f $(PNR_DIR)/reports/10_route_detail.drc.rpt && test ! -s $(PNR_DIR)/reports/10_route_detail.drc.rpt \
 	  || { echo "route_detail: violations left, see $(PNR_DIR)/reports/10_route_detail.drc.rpt"; exit 1; }
 
-$(FINAL_BASE).odb $(FINAL_BASE).def $(FINAL_BASE).spef &: flow/final.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/10_route_detail.odb
+$(FINAL_BASE).odb $(FINAL_BASE).def $(FINAL_BASE).slow.spef $(FINAL_BASE).fast.spef &: flow/final.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/10_route_detail.odb
 	$(call run_stage,final)
 
 # Clock latency and skew, one corner a session.

@@ -30,13 +30,9 @@ proc net_pins {} {
   return $pins
 }
 
-define_process_corner -ext_model_index 0 X
 file delete {*}[glob -nocomplain $reports/10_route_detail.electrical_*.txt]
 for {set round 1} {1} {incr round} {
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $results/10_route_detail.spef
-  read_spef -corner slow $results/10_route_detail.spef
-  read_spef -corner fast $results/10_route_detail.spef
+  extract_corners 10_route_detail
   set report $reports/10_route_detail.electrical_$round.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set file [open $report]

@@ -170,7 +170,7 @@ proc place_near {inst x y} {
 }
 
 set lockup_master [$db findMaster $lockup_cell]
-set buffer_master [$db findMaster $scan_port_buffer]
+set buffer_master [$db findMaster $port_buffer_cell]
 
 # stitching
 # Where a link crosses from one clock tree to another, a latch on the launching clock,

@@ -78,7 +78,9 @@ set sync_first_pattern *sync_stage1*
 set sync_second_pattern *sync_stage2*
 set scan_strip_height 30
 set lockup_cell sky130_fd_sc_hd__dlxtn_1
-set scan_port_buffer sky130_fd_sc_hd__buf_2
+
+# ports
+set port_buffer_cell sky130_fd_sc_hd__buf_2
 
 # clock tree
 set divider_gates {*u_half_gate* *u_qtr_gate*}
@@ -98,8 +100,10 @@ set antenna_iterations 5
 set antenna_ratio_margin 30
 
 # detailed route
-set rcx_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-set route_slew_margin 10
+set rcx_rules [dict create \
+  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set route_slew_margin 20
 set route_cap_margin 10
 set route_repair_rounds 5
 
