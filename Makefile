@@ -57,9 +57,11 @@ $(KIT_DIR)/%.lef: $(KIT_SRAM_DIR)/lef/%.lef
 # content stamps
 # A stamp is rewritten only when the hash of its inputs and command changes, so a stage is
 # redone on a change of content and not on a new date alone.
+stamp_hash = { sha256sum $(1); printf '%s\n' '$(subst ','\'',$(2))'; } | sha256sum
+
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' '$(subst ','\'',$(2))'; } | sha256sum > $@.new
+	@$(call stamp_hash,$(1),$(2)) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 

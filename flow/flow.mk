@@ -8,23 +8,53 @@ PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(SDC_FUNC)
 PNR_IMAGE ?= runs/cbus_placed.png
 PNR_LOG_DIR = $(PNR_DIR)/logs
+PNR_STAMP_DIR = $(PNR_DIR)/stamps
 
 PNR_LIBS = $(LIB_SLOW) $(KIT_SRAM_LIBS)
 LIB_FAST := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 PNR_LIBS_FAST = $(LIB_FAST) $(KIT_SRAM_LIBS)
 PNR_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM_LEFS)
+PNR_VIEWS = $(sort $(PNR_LIBS) $(PNR_LIBS_FAST) $(PNR_LEFS))
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) RESULTS_DIR=$(PNR_DIR) THREADS=$(PNR_THREADS) \
           NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) LIB_FILES="$(PNR_LIBS)" LEF_FILES="$(PNR_LEFS)" \
-          FAST_LIB_FILES="$(PNR_LIBS_FAST)" CTS_ARGS="$(CTS_ARGS)"
+          FAST_LIB_FILES="$(PNR_LIBS_FAST)"
+
+# The tree builder's options go to the clock tree stage alone, so that a new skew bound does
+# not redo the placement.
+cts_env = CTS_ARGS="$(CTS_ARGS)"
 
 # Each stage reads the database of the one before. A failed stage shows the end of its log.
-define run_stage
-@mkdir -p $(PNR_LOG_DIR)
-@echo "$(1): flow/$(1).tcl, log in $(PNR_LOG_DIR)/$(1).log"
-@$(PNR_ENV) $(ROUTER) -exit flow/$(1).tcl > $(PNR_LOG_DIR)/$(1).log 2>&1 || (tail -n 30 $(PNR_LOG_DIR)/$(1).log; exit 1)
+define stage_command
+$(PNR_ENV) $($(1)_env) $(ROUTER) -exit flow/$(1).tcl > $(PNR_LOG_DIR)/$(1).log 2>&1 || { tail -n 30 $(PNR_LOG_DIR)/$(1).log; exit 1; }
 endef
+
+# content stamps
+# A stage that make finds older than an input is only redated when the hash of its inputs and
+# command equals the stamp of its last run and its outputs exist. The stamp is removed while
+# the stage runs, so a failed run leaves none.
+define run_stamped
+@mkdir -p $(PNR_LOG_DIR) $(PNR_STAMP_DIR)
+@$(call stamp_hash,$^,$(3)) > $(PNR_STAMP_DIR)/$(1).sha256.new
+@if cmp -s $(PNR_STAMP_DIR)/$(1).sha256.new $(PNR_STAMP_DIR)/$(1).sha256 && ls $(2) > /dev/null 2>&1; then \
+  echo "$(1): same inputs and command as its last run, outputs kept"; \
+  touch $(2); \
+else \
+  rm -f $(PNR_STAMP_DIR)/$(1).sha256; \
+  echo "$(1): running, logs in $(PNR_LOG_DIR)"; \
+  $(3); \
+fi; \
+mv -f $(PNR_STAMP_DIR)/$(1).sha256.new $(PNR_STAMP_DIR)/$(1).sha256
+endef
+
+run_stage = $(call run_stamped,$(1),$(or $(2),$@),$(call stage_command,$(1)))
+
+# Each command is kept in a file that is rewritten only when the command changes, so that a new
+# setting such as THREADS puts the stage out of date although no input file changed.
+same_text = $(and $(findstring $(1),$(2)),$(findstring $(2),$(1)))
+command_file = $(if $(call same_text,$(file <$(PNR_STAMP_DIR)/$(1).command),$(2)),,$(shell mkdir -p $(PNR_STAMP_DIR))$(file >$(PNR_STAMP_DIR)/$(1).command,$(2)))$(PNR_STAMP_DIR)/$(1).command
+stage_command_file = $(call command_file,$(1),$(call stage_command,$(1)))
 
 .PHONY: floorplan place_global place_detail pictures check_floorplan check_floorplan_bad
 
@@ -33,31 +63,34 @@ place_global: $(PNR_DIR)/5_place_global.def
 place_detail: $(PNR_DIR)/6_place_detail.def
 pictures: $(PNR_IMAGE)
 
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(PNR_NETLIST) $(KIT_SRAM_LIBS) $(KIT_SRAM_LEFS)
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(PNR_VIEWS) $(PNR_NETLIST) $(call stage_command_file,floorplan)
 	$(call run_stage,floorplan)
 
-$(PNR_DIR)/2_scan.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/2_scan.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb $(call stage_command_file,scan_swap)
 	$(call run_stage,scan_swap)
 
-$(PNR_DIR)/3_taps.odb: flow/taps.tcl $(FLOW_COMMON) $(PNR_DIR)/2_scan.odb
+$(PNR_DIR)/3_taps.odb: flow/taps.tcl $(FLOW_COMMON) $(PNR_DIR)/2_scan.odb $(call stage_command_file,taps)
 	$(call run_stage,taps)
 
-$(PNR_DIR)/4_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/3_taps.odb
+$(PNR_DIR)/4_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/3_taps.odb $(call stage_command_file,pdn)
 	$(call run_stage,pdn)
 
 # A constraint that matches nothing is only a warning when the SDC is read, so the log is searched for one.
-$(PNR_DIR)/5_place_global.odb $(PNR_DIR)/5_place_global.def $(PNR_DIR)/5_place_global.v &: flow/place_global.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/4_pdn.odb
-	$(call run_stage,place_global)
+PLACE_GLOBAL_OUTPUTS = $(PNR_DIR)/5_place_global.odb $(PNR_DIR)/5_place_global.def $(PNR_DIR)/5_place_global.v
+$(PLACE_GLOBAL_OUTPUTS) &: flow/place_global.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/4_pdn.odb $(call stage_command_file,place_global)
+	$(call run_stage,place_global,$(PLACE_GLOBAL_OUTPUTS))
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(PNR_LOG_DIR)/place_global.log
 
-$(PNR_DIR)/6_place_detail.odb $(PNR_DIR)/6_place_detail.def &: flow/place_detail.tcl $(FLOW_COMMON) $(PNR_DIR)/5_place_global.odb
-	$(call run_stage,place_detail)
+PLACE_DETAIL_OUTPUTS = $(PNR_DIR)/6_place_detail.odb $(PNR_DIR)/6_place_detail.def
+$(PLACE_DETAIL_OUTPUTS) &: flow/place_detail.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/5_place_global.odb $(call stage_command_file,place_detail)
+	$(call run_stage,place_detail,$(PLACE_DETAIL_OUTPUTS))
 
-$(PNR_IMAGE): flow/picture.tcl $(PNR_DIR)/6_place_detail.def
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" \
-	  DEF_FILE=$(PNR_DIR)/6_place_detail.def IMAGE_FILE=$@ \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture.log 2>&1 \
-	  || (tail -n 20 $(PNR_LOG_DIR)/picture.log; exit 1)
+PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_FILE=$(PNR_DIR)/6_place_detail.def \
+  IMAGE_FILE=$(PNR_IMAGE) $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture.log 2>&1 \
+  || { tail -n 20 $(PNR_LOG_DIR)/picture.log; exit 1; }
+
+$(PNR_IMAGE): flow/picture.tcl $(PNR_LEFS) $(PNR_DIR)/6_place_detail.def $(call command_file,picture,$(PICTURE_COMMAND))
+	$(call run_stamped,picture,$@,$(PICTURE_COMMAND))
 
 # floorplan and scan targets
 check_floorplan: $(PNR_DIR)/5_place_global.def $(KIT_SRAM_LEFS)
@@ -87,8 +120,9 @@ route_detail: $(PNR_DIR)/10_route_detail.odb
 final: $(FINAL_BASE).odb $(CORNERS:%=$(PNR_DIR)/reports/cbus_final.clocks.%.txt)
 gds: $(FINAL_BASE).gds
 
-$(PNR_DIR)/7_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/6_place_detail.odb
-	$(call run_stage,scan_stitch)
+SCAN_STITCH_OUTPUTS = $(PNR_DIR)/7_scan_stitch.odb $(PNR_DIR)/7_scan_stitch.chains
+$(SCAN_STITCH_OUTPUTS) &: flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/6_place_detail.odb $(call stage_command_file,scan_stitch)
+	$(call run_stage,scan_stitch,$(SCAN_STITCH_OUTPUTS))
 
 # The chain trace refuses a stitched database in which two flops of a chain changed places.
 check_scan_bad: $(PNR_DIR)/7_scan_stitch.odb
@@ -96,29 +130,40 @@ check_scan_bad: $(PNR_DIR)/7_scan_stitch.odb
 	@grep -q 'scan chain 2 traced' $(PNR_LOG_DIR)/check_scan_bad.log
 	@echo "the chain trace rejects tests/cases/scan_chain_swapped.tcl"
 
-$(PNR_DIR)/8_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/7_scan_stitch.odb
+$(PNR_DIR)/8_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) \
+  $(PNR_DIR)/7_scan_stitch.odb $(call stage_command_file,cts)
 	$(call run_stage,cts)
 
-$(PNR_DIR)/9_route_global.odb: flow/route_global.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/8_cts.odb
+$(PNR_DIR)/9_route_global.odb: flow/route_global.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/8_cts.odb \
+  $(call stage_command_file,route_global)
 	$(call run_stage,route_global)
 
-$(PNR_DIR)/10_route_detail.odb: flow/route_detail.tcl $(FLOW_COMMON) $(PNR_DIR)/9_route_global.odb
+$(PNR_DIR)/10_route_detail.odb: flow/route_detail.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/9_route_global.odb \
+  $(call stage_command_file,route_detail)
 	$(call run_stage,route_detail)
 	@test -f $(PNR_DIR)/reports/10_route_detail.drc.rpt && test ! -s $(PNR_DIR)/reports/10_route_detail.drc.rpt \
 	  || { echo "route_detail: violations left, see $(PNR_DIR)/reports/10_route_detail.drc.rpt"; exit 1; }
 
-$(FINAL_BASE).odb $(FINAL_BASE).def $(FINAL_BASE).slow.spef $(FINAL_BASE).fast.spef &: flow/final.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/10_route_detail.odb
-	$(call run_stage,final)
+FINAL_OUTPUTS = $(FINAL_BASE).odb $(FINAL_BASE).def $(FINAL_BASE).v $(FINAL_BASE).slow.spef $(FINAL_BASE).fast.spef
+$(FINAL_OUTPUTS) &: flow/final.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/10_route_detail.odb \
+  $(PNR_DIR)/7_scan_stitch.chains $(call stage_command_file,final)
+	$(call run_stage,final,$(FINAL_OUTPUTS))
 
 # Clock latency and skew, one corner a session.
-$(PNR_DIR)/reports/%.clocks.slow.txt $(PNR_DIR)/reports/%.clocks.fast.txt: flow/clock_report.tcl $(FLOW_COMMON) $(PNR_DIR)/%.odb
-	@for corner in $(CORNERS); do \
-	  CORNER=$$corner STAGE=$* $(PNR_ENV) $(ROUTER) -exit flow/clock_report.tcl \
-	    > $(PNR_LOG_DIR)/clock_report_$*_$$corner.log 2>&1 \
-	    || { tail -n 30 $(PNR_LOG_DIR)/clock_report_$*_$$corner.log; exit 1; }; \
-	done
+CLOCK_REPORT_COMMAND = for corner in $(CORNERS); do \
+  CORNER=$$corner STAGE=$* $(PNR_ENV) $(ROUTER) -exit flow/clock_report.tcl > $(PNR_LOG_DIR)/clock_report_$*_$$corner.log 2>&1 \
+  || { tail -n 30 $(PNR_LOG_DIR)/clock_report_$*_$$corner.log; exit 1; }; done
 
-$(FINAL_BASE).gds: flow/gds.py $(FINAL_BASE).def $(KIT_SRAM_LEFS)
-	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FINAL_BASE).def -rd out_file=$@ -rd tech_file=$(LAYOUT_TECH) \
-	  -rd lef_files="$(PNR_LEFS)" -rd gds_files="$(KIT_GDS)" > $(PNR_LOG_DIR)/gds.log 2>&1 \
-	  || (tail -n 20 $(PNR_LOG_DIR)/gds.log; exit 1)
+$(PNR_DIR)/reports/%.clocks.slow.txt $(PNR_DIR)/reports/%.clocks.fast.txt: flow/clock_report.tcl $(FLOW_COMMON) $(PNR_SDC) \
+  $(PNR_VIEWS) $(PNR_DIR)/%.odb $(call command_file,clock_report,$(CLOCK_REPORT_COMMAND))
+	$(call run_stamped,$*.clocks,$(CORNERS:%=$(PNR_DIR)/reports/$*.clocks.%.txt),$(CLOCK_REPORT_COMMAND))
+
+# the final reports also read the extracted parasitics
+$(CORNERS:%=$(PNR_DIR)/reports/cbus_final.clocks.%.txt): $(CORNERS:%=$(FINAL_BASE).%.spef)
+
+GDS_COMMAND = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FINAL_BASE).def -rd out_file=$(FINAL_BASE).gds \
+  -rd tech_file=$(LAYOUT_TECH) -rd lef_files="$(PNR_LEFS)" -rd gds_files="$(KIT_GDS)" > $(PNR_LOG_DIR)/gds.log 2>&1 \
+  || { tail -n 20 $(PNR_LOG_DIR)/gds.log; exit 1; }
+
+$(FINAL_BASE).gds: flow/gds.py $(FINAL_BASE).def $(PNR_LEFS) $(LAYOUT_TECH) $(KIT_GDS) $(call command_file,gds,$(GDS_COMMAND))
+	$(call run_stamped,gds,$@,$(GDS_COMMAND))
