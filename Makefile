@@ -80,6 +80,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/check_sim.mk
 include model/model.mk
 
