@@ -98,7 +98,7 @@ FINAL_DEF ?= $(PNR_DIR)/cbus_final.def
 FINAL_GDS ?= $(PNR_DIR)/cbus_final.gds
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
