@@ -13,15 +13,15 @@ synth_first     8629818 detailed place   +0.322     0         \-     2,754      
 place_depth14   efdcaba detailed place   +0.140     0         \-     2,562             \-    30,747          406,168
 route_depth14   a0d0f10 full sign-off    +0.394     0         +0.045 4,965 (adjusted)  1     37,002          458,695
 route_depth12   32e08b9 detailed route   +0.717     0         +0.081 5,051 (adjusted)  0     35,671          439,117
-route_ports     ef74dac detailed route   +0.789     0         +0.037 5,627 (adjusted)  0     35,892          443,422
+route_ports     ef74dac full sign-off    +0.720     0         +0.031 5,627 (adjusted)  0     35,884          443,422
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
-The route_depth14 row takes sign-off's figures: setup and hold over both modes and all
-three corners, one npc.2 marker from sign-off's DRC, and sign-off's placed_cells. The
-route_depth12 and route_ports rows take the flow's own figures, and their DRC count is the
-router's. route_ports is depth 12 with a buffer at every port, extraction by the max and min
-rules and repeated slew repair after detailed routing. Its latest clock sink is 4.301 ns after
-the pin at the slow corner, against 3.5 ns. The
+The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
+modes and all three corners, the DRC markers of sign-off's deck, and sign-off's placed_cells.
+The route_depth12 row takes the flow's own figures, and its DRC count is the router's.
+route_ports is depth 12 with a buffer at every port, extraction by the max and min rules and
+repeated slew repair after detailed routing. It gave SIGNOFF PASS. Its latest clock sink is
+4.301 ns after the pin at the slow corner, against 3.5 ns. The
 overflow of a routed run is the global router's count over its adjusted capacity, where every
 edge still had free tracks.
 
@@ -32,3 +32,7 @@ Records:
 * ``place_depth14.rst``: the placement at CQ_DEPTH 14 that the trial netlist rests on.
 * ``route_first.rst``: the first routed layout and full sign-off at depth 14, the insertion
   delay miss, and the change to depth 12.
+* ``signoff_depth12.rst``: the two full sign-off runs on the depth-12 layout, the second one
+  SIGNOFF PASS.
+* ``signoff.csv``: the figures that ``signoff run --record`` wrote on that layout; the
+  sign-off command generates it.
