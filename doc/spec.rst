@@ -747,17 +747,19 @@ row area, so the core area is (cells + macros - 0.0168 x macro area with its
 keep-out) / (0.46 - 0.0168). With 10 um between die and core on each side, the
 die follows from (1.6 H - 20)(H - 20) = core area.
 
-====================================  ====================
-Item, at ``CQ_DEPTH`` 14              Value
-====================================  ====================
-standard cells with scan twins        369,125 um2
+====================================  ============================
+Item, at ``CQ_DEPTH`` 12              Value
+====================================  ============================
+standard cells with scan twins        346,773 um2
 macros                                1.901 mm2
-core, snapped to rows and sites       5,041,948 um2
-die                                   2,867.7 x 1,792.3 um
-utilization at global placement       46.04%
-====================================  ====================
+core, snapped to rows and sites       2,833.14 x 1,759.84 um, 4,985,873 um2
+die                                   2,853.48 x 1,783.425 um, 5,088,918 um2
+utilization at global placement       46.09%
+====================================  ============================
 
-The outline is frozen at RTL freeze.
+The outline was frozen with the RTL at these figures. The floorplan script still derives the
+outline from the netlist and prints it, but builds the frozen die (``frozen_die`` in
+``flow/settings.tcl``), and the floorplan check fails on any other.
 
 Regions
 ~~~~~~~

@@ -46,6 +46,12 @@ set die_width [expr {$ratio * $die_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2, die %.3f x %.3f um" \
   $cell_area $macro_area $core_area $die_width $die_height]
 
+# The outline was frozen with the RTL, so the frozen die is used and the derived one only shown.
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die die_width die_height
+  puts [format "floorplan: frozen die %.3f x %.3f um" $die_width $die_height]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

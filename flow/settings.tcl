@@ -14,6 +14,7 @@ set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 
 # floorplan
 set core_utilization 0.46
+set frozen_die {2853.480 1783.425}
 set aspect_ratio 1.6
 set core_margin 10
 set tap_area_ratio 0.0168

@@ -193,6 +193,11 @@ def check(settings, masters, design):
     width, height = die_x1 - die_x0, die_y1 - die_y0
     if abs(width / height - ASPECT_RATIO) > ASPECT_TOLERANCE * ASPECT_RATIO:
         errors.append(f"die {width:.2f} x {height:.2f} um is {width / height:.4f}:1, not {ASPECT_RATIO}:1")
+    frozen = settings.get("frozen_die", [])
+    if isinstance(frozen, str) or len(frozen) != 2:
+        errors.append(f"setting frozen_die is {frozen!r}, not a width and a height")
+    elif abs(width - float(frozen[0])) > 0.001 or abs(height - float(frozen[1])) > 0.001:
+        errors.append(f"die {width:.3f} x {height:.3f} um is not the frozen outline {frozen[0]} x {frozen[1]} um")
     core = [min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), 0.0]
     row_height = None
