@@ -56,7 +56,7 @@ same_text = $(and $(findstring $(1),$(2)),$(findstring $(2),$(1)))
 command_file = $(if $(call same_text,$(file <$(PNR_STAMP_DIR)/$(1).command),$(2)),,$(shell mkdir -p $(PNR_STAMP_DIR))$(file >$(PNR_STAMP_DIR)/$(1).command,$(2)))$(PNR_STAMP_DIR)/$(1).command
 stage_command_file = $(call command_file,$(1),$(call stage_command,$(1)))
 
-.PHONY: floorplan place_global place_detail pictures check_floorplan check_floorplan_bad
+.PHONY: floorplan place_global place_detail pictures check_floorplan check_floorplan_bad check_floorplan_routed
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 place_global: $(PNR_DIR)/5_place_global.def
@@ -103,6 +103,10 @@ check_floorplan_bad: $(KIT_SRAM_LEFS)
 	@grep -q 'push buffer .* orientation' $(PNR_DIR)/check_floorplan_bad.log
 	@grep -q 'not on the south edge' $(PNR_DIR)/check_floorplan_bad.log
 	@echo "check_floorplan rejects tests/cases/floorplan_bad.def"
+
+# The routed layout is held to the same targets, with its utilization only reported.
+check_floorplan_routed: $(PNR_DIR)/cbus_final.def $(KIT_SRAM_LEFS)
+	python3 scripts/check_floorplan.py --routed --settings flow/settings.tcl --def $< $(PNR_LEFS:%=--lef %)
 
 # scan stitching, clock tree and routing
 .PHONY: scan_stitch check_scan_bad cts route_global route_detail final gds
@@ -167,3 +171,16 @@ GDS_COMMAND = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FINAL_BASE).def -rd o
 
 $(FINAL_BASE).gds: flow/gds.py $(FINAL_BASE).def $(PNR_LEFS) $(LAYOUT_TECH) $(KIT_GDS) $(call command_file,gds,$(GDS_COMMAND))
 	$(call run_stamped,gds,$@,$(GDS_COMMAND))
+
+# insertion delay and skew
+.PHONY: check_clocks check_clocks_bad
+CLOCK_LIMITS = --insertion-limit 3.5 --skew-limit 0.6
+
+check_clocks: $(CORNERS:%=$(PNR_DIR)/reports/cbus_final.clocks.%.txt)
+	python3 scripts/check_clocks.py $(CLOCK_LIMITS) $^
+
+check_clocks_bad:
+	@! python3 scripts/check_clocks.py $(CLOCK_LIMITS) tests/cases/clocks_over_limit.txt > $(PNR_DIR)/check_clocks_bad.log 2>&1
+	@grep -q 'clk_core reaches .* over 3.5 ns' $(PNR_DIR)/check_clocks_bad.log
+	@grep -q 'skew -0.652 ns .* over 0.6 ns' $(PNR_DIR)/check_clocks_bad.log
+	@echo "check_clocks rejects tests/cases/clocks_over_limit.txt"

@@ -145,7 +145,7 @@ def target_of(name, targets):
     return None
 
 
-def check(settings, masters, design):
+def check(settings, masters, design, routed=False):
     errors = []
 
     # settings
@@ -237,7 +237,8 @@ def check(settings, masters, design):
             elif base and base.group(1) in plain.values():
                 scan_flops += 1
     utilization = used / core_area
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    # Utilization is defined at global placement, so a routed layout only reports it.
+    if not routed and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         errors.append(f"utilization {100 * utilization:.2f} % is not {100 * UTILIZATION:.0f} %")
     if scan_flops == 0:
         errors.append("no scan flops")
@@ -389,12 +390,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--routed", action="store_true", help="a routed layout, whose utilization is only reported")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
         masters = read_lefs(args.lef)
         design = read_def(args.def_file)
-        errors, summary = check(settings, masters, design)
+        errors, summary = check(settings, masters, design, args.routed)
     except (OSError, Unreadable, ValueError, KeyError, IndexError, ZeroDivisionError) as problem:
         print(f"check_floorplan: FAIL, can not read the inputs: {problem}")
         return 1
