@@ -829,30 +829,53 @@ Clock tree
 The clock enters at the southwest corner, and the engine registers line the
 north edge 1.8 mm away, with the farthest sink about 4.7 mm away in Manhattan
 distance. The divider gates of cbus_clkgen sit at the root beside the pin.
-The buffered ``clk_core`` trunk, on met3 and met4, runs up the west margin and
-along the north band. The divided trees run east along the south band and the
-row channel to the macros and the south port registers, and are padded to the
-core tree's latency at the sinks that exchange data with the core domain.
+The upper levels of all three synchronous trees are drawn by the flow
+(``flow/clock_taps.tcl``), and the tree builder builds only the leaves.
 
-At the slow corner a clkbuf_16 driving about 1.2 mm of met4 (0.18 pF) takes
-about 0.4 ns, which gives the budget per sink:
+Each clock's sinks are grouped by 400 um square region and by kind. Flops,
+latches and macro clock pins form direct groups. Bank clock gates form gated
+groups, split in order of x into groups of at most 12 gates. Every group gets a
+tap at its centre, a clkinv_16 or a clkbuf_16, whichever keeps the root's
+polarity. From the clock's root (an inverter beside the pin for ``clk_core``,
+the divider gate for ``clk_half`` and ``clk_qtr``), each row of taps has a
+line of its own: clkinv_16 repeaters every 900 um up the west margin on met3
+and met4, then east along the row. Every row repeater also drives local
+inverters, each of which drives at most three taps within 450 um, so that no
+repeater carries more than its next wire and a few inputs. The tree builder
+then builds the leaves below each direct tap and below each bank gate. A bank
+gate is driven straight from its tap, because the tree builder would put two
+inverters in front of it.
+
+Once the leaves are built, each tap's latest sink is timed at the slow corner,
+and delay cells are put at the input of every tap that is more than 0.1 ns
+ahead of the latest tap (``flow/clock_pads.tcl``). This balances the three
+clocks and the gated branches against each other. The domains that exchange
+data therefore arrive together, and no sink is padded beyond the latest tap.
+
+At the slow corner a clkinv_16 driving 900 um of met3 (0.19 pF) and one
+inverter takes about 0.25 ns, so the latest sink, a bank-gated register in the
+north band about 2.8 mm from the pin, is reached as follows:
 
 =============================================  ==========
 Part                                           Delay
 =============================================  ==========
-trunk, 0.4 ns per mm over 4.7 mm               1.9 ns
-one clock gate (bank gate or divider)          0.55 ns
-leaf tree                                      0.7 ns
-**Sum**                                        **3.15 ns**
-with 5% derate                                 3.3 ns
+pin and root inverter                          0.3 ns
+line up the margin and along the row           1.5 ns
+local inverter and tap                         0.4 ns
+bank gate                                      0.45 ns
+leaf tree below the gate                       0.3 ns
+wire to the farthest gates and leaves          0.4 ns
+**Sum, with the 5% derate**                    **3.4 ns**
 =============================================  ==========
 
 The limit is 3.5 ns from the clock pin to every flop and macro clock pin,
 divided clocks included. No sink has more than one gate in its path, since
 divided-domain banks use load enables. Skew must stay under 0.6 ns within each
 domain and between core and divided sinks that capture on a shared edge, and
-the skew report covers every crossing path. These delays are estimated at
-placement and measured after the tree is built.
+the skew report covers every crossing path. The flow's clock report
+(``flow/clock_report.tcl``) measures both on the routed layout with extracted
+parasitics, one corner a session, and ``make signoff`` fails when either is
+over its limit.
 
 
 Timing budgets

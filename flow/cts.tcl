@@ -51,8 +51,6 @@ foreach bterm [$block getBTerms] {
 puts "cts: $added port buffers added"
 
 # divider gates at the root
-# The tree builder moves the gates into its own tree. Held at the pin, they added 0.2 ns
-# to the insertion delay of every domain, so they are only placed there to start from.
 set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set x [expr {[$core xMin] + round($divider_spacing * $dbu)}]
 foreach pattern $divider_gates {
@@ -65,12 +63,15 @@ foreach pattern $divider_gates {
   $gate setPlacementStatus PLACED
   set x [expr {$x + [[$gate getMaster] getWidth] + round($divider_spacing * $dbu)}]
 }
+
+# clock taps and lines
+source [file join [file dirname [info script]] clock_taps.tcl]
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 detailed_placement
-
-# clock tree
 estimate_parasitics -placement
-clock_tree_synthesis {*}$::env(CTS_ARGS)
+
+# leaves below the taps
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $clock_tap_nets
 
 read_constraints_with_tree
 
@@ -85,6 +86,12 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# tap padding
+set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+detailed_placement
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_pads.tcl]
 
 set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 detailed_placement

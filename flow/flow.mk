@@ -134,7 +134,7 @@ check_scan_bad: $(PNR_DIR)/7_scan_stitch.odb
 	@grep -q 'scan chain 2 traced' $(PNR_LOG_DIR)/check_scan_bad.log
 	@echo "the chain trace rejects tests/cases/scan_chain_swapped.tcl"
 
-$(PNR_DIR)/8_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) \
+$(PNR_DIR)/8_cts.odb: flow/cts.tcl flow/clock_taps.tcl flow/clock_pads.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) \
   $(PNR_DIR)/7_scan_stitch.odb $(call stage_command_file,cts)
 	$(call run_stage,cts)
 

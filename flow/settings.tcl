@@ -95,6 +95,23 @@ set clock_buffer_steps {
   sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 }
 set clock_skew_limit 0.6
+set clock_line_cell sky130_fd_sc_hd__clkinv_16
+set clock_tap_cell sky130_fd_sc_hd__clkinv_16
+set clock_tap_even_cell sky130_fd_sc_hd__clkbuf_16
+set clock_tap_region 400
+set clock_gate_region 400
+set clock_local_taps 3
+set clock_gate_tap_size 12
+set clock_line_spacing 900
+set clock_line_margin_x 70
+set clock_ring_mux *u_ring_mux*
+set clock_pad_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkbuf_2
+}
+set clock_pad_window 0.1
+set clock_pad_tolerance 0.06
+set clock_pad_passes 3
 
 # global route
 set antenna_iterations 5

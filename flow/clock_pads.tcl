@@ -1,0 +1,175 @@
+# Every tap is padded at its input until its latest sink is within the window of the latest
+# sink of any tap, so that the three clocks and their gated branches arrive together.
+
+# latest arrival of the clock's rising edge at a pin, through either transition
+proc late_arrival {name} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  set latest ""
+  foreach {match rise fall} [regexp -all -inline -line {^\(\S+ \^\) r \S+:(\S+) f \S+:(\S+)} $text] {
+    foreach late [list $rise $fall] {
+      if {[string is double -strict $late] && ($latest eq "" || $late > $latest)} {
+        set latest $late
+      }
+    }
+  }
+  return $latest
+}
+
+# sinks below a tap, through the tree's buffers and the bank gates
+# Each leaf net is balanced by the tree builder, so only its sink farthest from the driver
+# is timed.
+proc output_of {inst} {
+  return [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+}
+
+proc tap_sinks {tap} {
+  set sinks {}
+  set nets [list [[output_of $tap] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set farthest ""
+    set distance -1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clkbuf|clkinv|buf|inv|clkinvlp)_[0-9]+$} $master]} {
+        lappend nets [[output_of $inst] getNet]
+      } elseif {[string match *dlclkp* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        lassign [$inst getLocation] x y
+        set span [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$span > $distance} {
+          set distance $span
+          set farthest "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    if {$farthest ne ""} {
+      lappend sinks $farthest
+    }
+  }
+  return $sinks
+}
+
+# A pin that the clock reaches only on its falling edge, such as a lockup latch's, is left out.
+proc group_latest {group} {
+  set latest 0
+  foreach pin [dict get $group pins] {
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+set pad_count 0
+proc insert_pad {tap master} {
+  set input [$tap findITerm A]
+  set net [$input getNet]
+  set name clock_pad_$::pad_count
+  incr ::pad_count
+  set pad [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set pad_net [odb::dbNet_create $::block ${name}_net]
+  $pad_net setSigType CLOCK
+  [$pad findITerm A] connect $net
+  [$pad findITerm X] connect $pad_net
+  $input disconnect
+  $input connect $pad_net
+  $pad setLocation {*}[$tap getLocation]
+  $pad setPlacementStatus PLACED
+  return $pad
+}
+
+proc remove_pad {tap pad} {
+  set pad_net [[$pad findITerm X] getNet]
+  set net [[$pad findITerm A] getNet]
+  set input [$tap findITerm A]
+  $input disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  $input connect $net
+}
+
+# repeaters between a tap and its clock's root
+proc line_depth {tap} {
+  set depth 0
+  set driver [[[$tap findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match clock_line_* [[$driver getInst] getName]]} {
+    incr depth
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $depth
+}
+
+# latest sink of each tap
+set groups {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} {
+    set group [dict create name [$inst getName] tap $inst pins [tap_sinks $inst] lines [line_depth $inst] pads {}]
+    dict set group latest [group_latest $group]
+    lappend groups $group
+  }
+}
+
+# padding
+# A pad lightens the load of the tap's driver, which speeds up the other taps on it, so the
+# taps are measured and padded again until no pad is added.
+for {set pass 0} {$pass < $clock_pad_passes} {incr pass} {
+  set latest_all 0
+  foreach index [lsearch -all $groups *] {
+    set group [lindex $groups $index]
+    dict set group padded [group_latest $group]
+    set latest_all [expr {max($latest_all, [dict get $group padded])}]
+    lset groups $index $group
+  }
+  set added_pads 0
+  foreach index [lsearch -all $groups *] {
+    set group [lindex $groups $index]
+    set tap [dict get $group tap]
+    set tap_input "[$tap getName]/A"
+    set deficit [expr {$latest_all - $clock_pad_window - [dict get $group padded]}]
+    foreach master $clock_pad_cells {
+      while {$deficit > $clock_pad_tolerance} {
+        set before [late_arrival $tap_input]
+        set pad [insert_pad $tap $master]
+        set added [expr {[late_arrival $tap_input] - $before}]
+        if {$added > $deficit + $clock_pad_tolerance / 2} {
+          remove_pad $tap $pad
+          break
+        }
+        set deficit [expr {$deficit - $added}]
+        dict lappend group pads [[$pad getMaster] getName]
+        incr added_pads
+      }
+    }
+    lset groups $index $group
+  }
+  puts "clock pads: pass $pass, latest tap [format %.3f $latest_all] ns, $added_pads pads added"
+  if {$added_pads == 0} {
+    break
+  }
+}
+foreach index [lsearch -all $groups *] {
+  set group [lindex $groups $index]
+  dict set group padded [group_latest $group]
+  lset groups $index $group
+}
+
+# report
+set file [open $reports/8_cts.taps.txt w]
+puts $file "clock taps, slow corner with placement parasitics: latest sink of each tap before and after padding\n"
+puts $file [format "%-36s %6s %9s %9s %9s  %s" tap leaves repeaters latest padded pads]
+foreach group $groups {
+  puts $file [format "%-36s %6d %9d %9.3f %9.3f  %s" [dict get $group name] [llength [dict get $group pins]] \
+    [dict get $group lines] [dict get $group latest] [dict get $group padded] \
+    [lmap master [dict get $group pads] {regsub {^sky130_fd_sc_hd__} $master {}}]]
+}
+close $file
+puts "clock pads: [tcl::mathop::+ {*}[lmap group $groups {llength [dict get $group pads]}]] pads on [llength $groups] taps"
