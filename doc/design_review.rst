@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Every finding came with a
 failing case worked through the plan, and the plan was fixed before the RTL
-was written. The review of the micro-architecture added findings R11 to R13.
+was written. The review of the micro-architecture added findings R11 to R13, and the
+review of the clock distribution as built added R14 to R16.
 The last column names the testbench run, by the name that sign-off gives it
 from its arguments (``test=NAME``), or the flow result that covers each
 finding.
@@ -169,6 +170,33 @@ finding.
        A read is reported as good only when a synchronized ``rst_core_n``
        shows that no core reset overlapped it.
      - ``test=reset_ring``, ``test=reset_both``
+   * - R14
+     - high
+     - The ring clock mux's ``clk_core`` input sat on an ordinary tap and was
+       padded to the latest tap. In shift mode the ring tree follows the mux,
+       so ``scan_clk`` reached a ring flop 4.452 ns after the pin, and 17
+       hold paths into the ring domain failed at the slow corner (worst
+       -0.885 ns, ``ring_in_valid`` to ``in_valid``), 79 at the fast one.
+     - The mux has a tap of its own that is never padded, which puts the
+       ring flops near 3 ns in shift mode, ahead of the core flops.
+     - sign-off ``slack``, shift mode
+   * - R15
+     - medium
+     - One gated tap drove three skid-buffer gates with two-level leaf trees
+       and the pull engine's bus gate with a five-level one. Padding at the
+       tap could not separate them, and 96 register pairs from the skid
+       entries to the push outputs had 0.636 to 0.638 ns of skew at the
+       slow corner.
+     - The gates of a gated tap are padded one by one at their clock inputs.
+     - ``make check_clocks``
+   * - R16
+     - low
+     - The clock report took only each endpoint's worst setup path, so it
+       missed the pairs of R15 and put the worst crossing skew at 0.319 ns
+       where the register pairs reach 0.501 ns (``clk_core`` to ``clk_qtr``).
+     - The report pairs every register with each register in the fan-in of
+       its data inputs.
+     - ``make check_clocks``
 
 Three points were left to the design, with no fault found in the plan. A
 core-side counter that samples a half-rate credit must count it once, not once

@@ -1,5 +1,6 @@
-# Every tap is padded at its input until its latest sink is within the window of the latest
-# sink of any tap, so that the three clocks and their gated branches arrive together.
+# Every tap, or every bank gate of a gated tap, is padded at its input until its latest sink
+# is within the window of the latest sink of any, so that the three clocks and their gated
+# branches arrive together.
 
 # latest arrival of the clock's rising edge at a pin, through either transition
 proc late_arrival {name} {
@@ -16,16 +17,16 @@ proc late_arrival {name} {
   return $latest
 }
 
-# sinks below a tap, through the tree's buffers and the bank gates
+# sinks below a net, through the tree's buffers and the bank gates
 # Each leaf net is balanced by the tree builder, so only its sink farthest from the driver
 # is timed.
 proc output_of {inst} {
   return [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
 }
 
-proc tap_sinks {tap} {
+proc sinks_below {net} {
   set sinks {}
-  set nets [list [[output_of $tap] getNet]]
+  set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
     lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
@@ -70,8 +71,7 @@ proc group_latest {group} {
 }
 
 set pad_count 0
-proc insert_pad {tap master} {
-  set input [$tap findITerm A]
+proc insert_pad {input master} {
   set net [$input getNet]
   set name clock_pad_$::pad_count
   incr ::pad_count
@@ -82,15 +82,14 @@ proc insert_pad {tap master} {
   [$pad findITerm X] connect $pad_net
   $input disconnect
   $input connect $pad_net
-  $pad setLocation {*}[$tap getLocation]
+  $pad setLocation {*}[[$input getInst] getLocation]
   $pad setPlacementStatus PLACED
   return $pad
 }
 
-proc remove_pad {tap pad} {
+proc remove_pad {input pad} {
   set pad_net [[$pad findITerm X] getNet]
   set net [[$pad findITerm A] getNet]
-  set input [$tap findITerm A]
   $input disconnect
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $pad_net
@@ -108,19 +107,54 @@ proc line_depth {tap} {
   return $depth
 }
 
-# latest sink of each tap
+# groups
+# A direct tap is padded at its input. The gates of a gated tap are padded one by one at their
+# clock inputs, since the trees below them differ. The ring mux's tap is left as it is.
 set groups {}
 foreach inst [$block getInsts] {
-  if {[string match clock_tap_* [$inst getName]]} {
-    set group [dict create name [$inst getName] tap $inst pins [tap_sinks $inst] lines [line_depth $inst] pads {}]
-    dict set group latest [group_latest $group]
-    lappend groups $group
+  set name [$inst getName]
+  if {![string match clock_tap_* $name] || [string match clock_tap_*_ring_* $name]} {
+    continue
+  }
+  set lines [line_depth $inst]
+  if {[string match clock_tap_*_gated_* $name]} {
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+      set gate [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match *dlclkp* [[$gate getMaster] getName]]} {
+        continue
+      }
+      lappend groups [dict create name "$name [$gate getName]" input [$gate findITerm CLK] \
+        pins [sinks_below [[$gate findITerm GCLK] getNet]] lines $lines pads {}]
+    }
+  } else {
+    lappend groups [dict create name $name input [$inst findITerm A] \
+      pins [sinks_below [[output_of $inst] getNet]] lines $lines pads {}]
   }
 }
+foreach index [lsearch -all $groups *] {
+  set group [lindex $groups $index]
+  dict set group latest [group_latest $group]
+  lset groups $index $group
+}
+
+# pad delays
+# Each pad cell is timed once, in front of the first group, since timing every pad where it
+# goes would take an update of the timing graph for each.
+set probe [dict get [lindex $groups 0] input]
+set probe_pin "[[$probe getInst] getName]/[[$probe getMTerm] getName]"
+set pad_delays [dict create]
+foreach master $clock_pad_cells {
+  set before [late_arrival $probe_pin]
+  set pad [insert_pad $probe $master]
+  dict set pad_delays $master [expr {[late_arrival $probe_pin] - $before}]
+  remove_pad $probe $pad
+}
+puts "clock pads: [join [lmap {master delay} $pad_delays {format "%s %.3f ns" [regsub {^sky130_fd_sc_hd__} $master {}] $delay}] {, }]"
 
 # padding
-# A pad lightens the load of the tap's driver, which speeds up the other taps on it, so the
-# taps are measured and padded again until no pad is added.
+# A pad lightens the load of the group's driver, which speeds up the other groups on it, so
+# the groups are timed and padded again until no pad is added. A pad goes in only where it
+# does not overshoot the deficit by over half the tolerance.
 for {set pass 0} {$pass < $clock_pad_passes} {incr pass} {
   set latest_all 0
   foreach index [lsearch -all $groups *] {
@@ -132,20 +166,12 @@ for {set pass 0} {$pass < $clock_pad_passes} {incr pass} {
   set added_pads 0
   foreach index [lsearch -all $groups *] {
     set group [lindex $groups $index]
-    set tap [dict get $group tap]
-    set tap_input "[$tap getName]/A"
     set deficit [expr {$latest_all - $clock_pad_window - [dict get $group padded]}]
-    foreach master $clock_pad_cells {
-      while {$deficit > $clock_pad_tolerance} {
-        set before [late_arrival $tap_input]
-        set pad [insert_pad $tap $master]
-        set added [expr {[late_arrival $tap_input] - $before}]
-        if {$added > $deficit + $clock_pad_tolerance / 2} {
-          remove_pad $tap $pad
-          break
-        }
-        set deficit [expr {$deficit - $added}]
-        dict lappend group pads [[$pad getMaster] getName]
+    dict for {master delay} $pad_delays {
+      while {$deficit > $clock_pad_tolerance && $delay <= $deficit + $clock_pad_tolerance / 2} {
+        set pad [insert_pad [dict get $group input] $master]
+        set deficit [expr {$deficit - $delay}]
+        dict lappend group pads $master
         incr added_pads
       }
     }
@@ -164,12 +190,12 @@ foreach index [lsearch -all $groups *] {
 
 # report
 set file [open $reports/8_cts.taps.txt w]
-puts $file "clock taps, slow corner with placement parasitics: latest sink of each tap before and after padding\n"
-puts $file [format "%-36s %6s %9s %9s %9s  %s" tap leaves repeaters latest padded pads]
+puts $file "clock taps and bank gates, slow corner with placement parasitics: latest sink of each before and after padding\n"
+puts $file [format "%-72s %6s %9s %9s %9s  %s" "tap and gate" leaves repeaters latest padded pads]
 foreach group $groups {
-  puts $file [format "%-36s %6d %9d %9.3f %9.3f  %s" [dict get $group name] [llength [dict get $group pins]] \
+  puts $file [format "%-72s %6d %9d %9.3f %9.3f  %s" [dict get $group name] [llength [dict get $group pins]] \
     [dict get $group lines] [dict get $group latest] [dict get $group padded] \
     [lmap master [dict get $group pads] {regsub {^sky130_fd_sc_hd__} $master {}}]]
 }
 close $file
-puts "clock pads: [tcl::mathop::+ {*}[lmap group $groups {llength [dict get $group pads]}]] pads on [llength $groups] taps"
+puts "clock pads: [tcl::mathop::+ {*}[lmap group $groups {llength [dict get $group pads]}]] pads on [llength $groups] taps and gates"

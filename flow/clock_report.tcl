@@ -60,53 +60,61 @@ foreach clock {clk_core clk_half clk_qtr clk_ring} {
     [expr {$late_max - $late_min}] $clock_insertion_limit $latest]
 }
 
-# skew on paths
-# Each endpoint's worst setup path between two registers is taken, within each domain and
-# across the three synchronous ones. Skew is the capture latency less the launch latency,
-# each midway between early and late, so that the derates do not count as skew.
-proc clock_pin {pin clock} {
-  foreach candidate [get_pins -of_objects [$pin instance]] {
-    set name [get_full_name $candidate]
-    if {[dict exists $::domain $name] && [dict get $::domain $name] eq $clock} {
-      return $name
-    }
-  }
-  return ""
-}
-
+# skew on register pairs
+# Every register is paired with each register in the fan-in of its data inputs, scan and
+# asynchronous inputs aside. Skew is the capture latency less the launch latency, each midway
+# between early and late, so that the derates do not count as skew. A macro's input is
+# captured by the clock pin of its own port.
 proc middle {pin} {
   lassign [dict get $::latency $pin] early late
   expr {($early + $late) / 2.0}
+}
+
+set pair_seen [dict create]
+set skipped_pins {CLK GATE GATE_N SCD SCE RESET_B SET_B clk0 clk1}
+foreach capture_clock [dict keys $latency] {
+  set inst [[get_pins [string map {[ \\[ ] \\]} $capture_clock]] instance]
+  foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+    set lib_pin [get_property $input lib_pin_name]
+    if {$lib_pin in $skipped_pins} {
+      continue
+    }
+    set capture $capture_clock
+    if {[dict exists $latency "[get_full_name $inst]/clk0"]} {
+      if {![regexp {([01])$} [regsub {\[[0-9]+\]$} $lib_pin {}] -> port]} {
+        continue
+      }
+      set capture "[get_full_name $inst]/clk$port"
+    }
+    foreach start [get_fanin -to $input -startpoints_only] {
+      set launch [get_full_name $start]
+      if {![dict exists $latency $launch]} {
+        continue
+      }
+      set key "[dict get $domain $launch] [dict get $domain $capture]"
+      dict set pair_seen $key "$launch $capture" [expr {[middle $capture] - [middle $launch]}]
+    }
+  }
 }
 
 proc path_skew {from to} {
   set worst 0.0
   set worst_path ""
   set count 0
-  foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    set startpoint [get_property $end startpoint]
-    set endpoint [get_property $end endpoint]
-    if {[$startpoint is_top_level_port] || [$endpoint is_top_level_port]} {
-      continue
+  if {[dict exists $::pair_seen "$from $to"]} {
+    dict for {pair skew} [dict get $::pair_seen "$from $to"] {
+      if {abs($skew) > abs($worst)} {
+        set worst $skew
+        set worst_path [join $pair " -> "]
+      }
+      incr count
     }
-    set launch [clock_pin $startpoint $from]
-    set capture [clock_pin $endpoint $to]
-    if {$launch eq "" || $capture eq ""} {
-      continue
-    }
-    set skew [expr {[middle $capture] - [middle $launch]}]
-    if {abs($skew) > abs($worst)} {
-      set worst $skew
-      set worst_path "$launch -> $capture"
-    }
-    incr count
   }
   list $count $worst $worst_path
 }
 
-puts $file "\nworst skew on register paths, capture less launch latency, each midway between early and late\n"
-puts $file [format "%-10s %-10s %6s %8s %8s  %s" from to paths skew limit "worst path"]
+puts $file "\nworst skew on register pairs, capture less launch latency, each midway between early and late\n"
+puts $file [format "%-10s %-10s %6s %8s %8s  %s" from to pairs skew limit "worst pair"]
 foreach {from to} {
   clk_core clk_core clk_half clk_half clk_qtr clk_qtr clk_ring clk_ring
   clk_core clk_half clk_half clk_core clk_core clk_qtr clk_qtr clk_core clk_half clk_qtr clk_qtr clk_half

@@ -98,10 +98,17 @@ foreach {domain source_net root_x root_y} $roots {
       continue
     }
     set kind [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "gated" : "direct"}]
+    if {[string match $clock_ring_mux [$inst getName]]} {
+      set kind ring
+    }
     set region [um [expr {$kind eq "gated" ? $clock_gate_region : $clock_tap_region}]]
     lassign [iterm_center $iterm] x y
     dict lappend buckets "$kind [expr {$x / $region}] [expr {$y / $region}]" $iterm
   }
+
+  # The ring clock mux has a tap of its own, which is never padded. Its clk_core input
+  # serves shift mode alone, where the ring tree follows it, and padding it to the other
+  # taps would put the ring flops a tree's delay behind them.
 
   # A gated group is split, in order of x, into taps of a few gates each, since its tap
   # drives the gates without a tree.

@@ -11,8 +11,8 @@ SKEW = re.compile(r"^(clk_\w+)\s+(clk_\w+)\s+(\d+)\s+(-?[\d.]+)\s+([\d.]+)(?:\s+
 HEADINGS = (
     re.compile(r"^\S+, (slow|fast) corner: clock latency"),
     re.compile(r"^clock\s+sinks\s+min early"),
-    re.compile(r"^worst skew on register paths"),
-    re.compile(r"^from\s+to\s+paths\s+skew"),
+    re.compile(r"^worst skew on register pairs"),
+    re.compile(r"^from\s+to\s+pairs\s+skew"),
 )
 
 
