@@ -7,6 +7,7 @@ PNR_THREADS ?= $(THREADS)
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(SDC_FUNC)
 PNR_IMAGE ?= runs/cbus_placed.png
+ROUTED_IMAGE ?= runs/cbus_routed.png
 PNR_LOG_DIR = $(PNR_DIR)/logs
 PNR_STAMP_DIR = $(PNR_DIR)/stamps
 
@@ -61,7 +62,7 @@ stage_command_file = $(call command_file,$(1),$(call stage_command,$(1)))
 floorplan: $(PNR_DIR)/4_pdn.odb
 place_global: $(PNR_DIR)/5_place_global.def
 place_detail: $(PNR_DIR)/6_place_detail.def
-pictures: $(PNR_IMAGE)
+pictures: $(PNR_IMAGE) $(ROUTED_IMAGE)
 
 $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(PNR_VIEWS) $(PNR_NETLIST) $(call stage_command_file,floorplan)
 	$(call run_stage,floorplan)
@@ -184,3 +185,11 @@ check_clocks_bad:
 	@grep -q 'clk_core reaches .* over 3.5 ns' $(PNR_DIR)/check_clocks_bad.log
 	@grep -q 'skew -0.652 ns .* over 0.6 ns' $(PNR_DIR)/check_clocks_bad.log
 	@echo "check_clocks rejects tests/cases/clocks_over_limit.txt"
+
+# routed picture
+ROUTED_PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_FILE=$(FINAL_BASE).def \
+  IMAGE_FILE=$(ROUTED_IMAGE) $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture_routed.log 2>&1 \
+  || { tail -n 20 $(PNR_LOG_DIR)/picture_routed.log; exit 1; }
+
+$(ROUTED_IMAGE): flow/picture.tcl $(PNR_LEFS) $(FINAL_BASE).def $(call command_file,picture_routed,$(ROUTED_PICTURE_COMMAND))
+	$(call run_stamped,picture_routed,$@,$(ROUTED_PICTURE_COMMAND))
