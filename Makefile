@@ -128,8 +128,9 @@ ci:
 	$(MAKE) xprop_bad
 
 # The own checks run whatever the sign-off command says, and the target fails if either failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan_shift scan_shift_bad xprop xprop_bad tree_budget tree_budget_bad check_floorplan \
 	  check_floorplan_routed check_clocks check_clocks_bad || status=1; \
 	exit $$status

@@ -66,7 +66,7 @@ foreach pattern $divider_gates {
 
 # clock taps and lines
 source [file join [file dirname [info script]] clock_taps.tcl]
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+set_placement_padding -masters $padded_cells -left $tie_padding -right $tie_padding
 detailed_placement
 estimate_parasitics -placement
 
@@ -88,12 +88,12 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # tap padding
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+set_placement_padding -masters $padded_cells -left $tie_padding -right $tie_padding
 detailed_placement
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_pads.tcl]
 
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+set_placement_padding -masters $padded_cells -left $tie_padding -right $tie_padding
 detailed_placement
 estimate_parasitics -placement
 report_placement 8_cts_tree " before repair"
@@ -104,7 +104,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # legalization
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+set_placement_padding -masters $padded_cells -left $tie_padding -right $tie_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

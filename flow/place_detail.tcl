@@ -12,7 +12,7 @@ repair_design
 
 # legalization
 # A tie cell that abuts some cells breaks the npc.2 rule, so it keeps a site free on each side.
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+set_placement_padding -masters $padded_cells -left $tie_padding -right $tie_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

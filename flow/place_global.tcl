@@ -10,7 +10,7 @@ check_constraints
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # A legal placement lets the early sign-off judge taps and keep-outs on this database.
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+set_placement_padding -masters $padded_cells -left $tie_padding -right $tie_padding
 detailed_placement
 check_placement -verbose
 

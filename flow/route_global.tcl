@@ -20,7 +20,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+set_placement_padding -masters $routed_padded_cells -left $tie_padding -right $tie_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_route_global.congestion_repaired.rpt
 

@@ -283,7 +283,7 @@ puts "scan: scan_en tree of $buffers buffers in [expr {$levels - 1}] levels"
 global_connect
 estimate_parasitics -placement
 repair_design
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+set_placement_padding -masters $padded_cells -left $tie_padding -right $tie_padding
 detailed_placement
 check_placement -verbose
 global_connect

@@ -67,6 +67,12 @@ set strap_met5_offset 13.6
 set place_density 0.55
 
 # detailed placement
+# The tie cell breaks the kit's npc.2 spacing beside some cells, so it keeps a site free on
+# either side in every legalization. o21ai_0 does the same beside and2_0, and is padded in
+# the legalizations after the clock tree only, because padding it from global placement on
+# moved the whole placement and put 0.3 ns on the latest clock sink.
+set padded_cells {sky130_fd_sc_hd__conb_1}
+set routed_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
 set tie_padding 1
 set congestion_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
@@ -124,6 +130,8 @@ set rcx_rules [dict create \
 set route_slew_margin 20
 set route_cap_margin 10
 set route_repair_rounds 5
+set detour_ratio 4
+set detour_buffer sky130_fd_sc_hd__buf_8
 
 # fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
