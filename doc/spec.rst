@@ -846,11 +846,18 @@ then builds the leaves below each direct tap and below each bank gate. A bank
 gate is driven straight from its tap, because the tree builder would put two
 inverters in front of it.
 
-Once the leaves are built, each tap's latest sink is timed at the slow corner,
-and delay cells are put at the input of every tap that is more than 0.1 ns
-ahead of the latest tap (``flow/clock_pads.tcl``). This balances the three
-clocks and the gated branches against each other. The domains that exchange
-data therefore arrive together, and no sink is padded beyond the latest tap.
+Once the leaves are built, the latest sink below each direct tap and below
+each bank gate is timed at the slow corner, and delay cells are put at the
+input of every tap or gate that is more than 0.1 ns ahead of the latest one
+(``flow/clock_pads.tcl``). Gates are padded one by one, because the trees below
+the gates of one tap differ by up to three levels. This balances the three
+clocks and the gated branches against each other, so the domains that
+exchange data arrive together, and no sink is padded beyond the latest one.
+
+The ring clock mux has a tap of its own on the ``clk_core`` lines, which is
+never padded. Its ``clk_core`` input serves only the shift mode, where the ring
+tree follows the mux, and padding it would put the ring flops a whole tree
+behind the core flops and break hold on the paths into the ring domain.
 
 At the slow corner a clkinv_16 driving 900 um of met3 (0.19 pF) and one
 inverter takes about 0.25 ns, so the latest sink, a bank-gated register in the
@@ -874,8 +881,9 @@ divided-domain banks use load enables. Skew must stay under 0.6 ns within each
 domain and between core and divided sinks that capture on a shared edge, and
 the skew report covers every crossing path. The flow's clock report
 (``flow/clock_report.tcl``) measures both on the routed layout with extracted
-parasitics, one corner a session, and ``make signoff`` fails when either is
-over its limit.
+parasitics, one corner a session. It pairs every register with each register
+in the fan-in of its data inputs, and ``make signoff`` fails when a latency or
+a pair's skew is over its limit.
 
 
 Timing budgets
