@@ -14,6 +14,8 @@ place_depth14   efdcaba detailed place   +0.140     0         \-     2,562      
 route_depth14   a0d0f10 full sign-off    +0.394     0         +0.045 4,965 (adjusted)  1     37,002          458,695
 route_depth12   32e08b9 detailed route   +0.717     0         +0.081 5,051 (adjusted)  0     35,671          439,117
 route_ports     ef74dac full sign-off    +0.720     0         +0.031 5,627 (adjusted)  0     35,884          443,422
+clock_lines     82f6d9a full sign-off    +0.881     0         +0.063 not recorded      1     34,524 (flow)   463,900
+detour_split    60da900 full sign-off    +0.870     0         +0.068 7,505 (adjusted)  0     34,557          464,268
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
 The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
@@ -21,8 +23,10 @@ modes and all three corners, the DRC markers of sign-off's deck, and sign-off's 
 The route_depth12 row takes the flow's own figures, and its DRC count is the router's.
 route_ports is depth 12 with a buffer at every port, extraction by the max and min rules and
 repeated slew repair after detailed routing. It gave SIGNOFF PASS. Its latest clock sink is
-4.301 ns after the pin at the slow corner, against 3.5 ns. The
-overflow of a routed run is the global router's count over its adjusted capacity, where every
+4.301 ns after the pin at the slow corner, against 3.5 ns. The clock_lines and detour_split
+rows take sign-off's figures as well, but for the flow's instance count of clock_lines. They
+have the clock lines drawn by the flow, and detour_split gave SIGNOFF PASS with its latest
+clock sink 3.381 ns after the pin. The overflow of a routed run is the global router's count over its adjusted capacity, where every
 edge still had free tracks.
 
 Records:
@@ -34,5 +38,9 @@ Records:
   delay miss, and the change to depth 12.
 * ``signoff_depth12.rst``: the two full sign-off runs on the depth-12 layout, the second one
   SIGNOFF PASS.
-* ``signoff.csv``: the figures that ``signoff run --record`` wrote on that layout; the
-  sign-off command generates it.
+* ``clock_taps.rst``: the clock lines drawn by the flow, the structures tried, the review of
+  the result and the insertion delay before and after.
+* ``signoff_trunk.rst``: the two full sign-off runs with the clock lines, the second one
+  SIGNOFF PASS.
+* ``signoff.csv``: the figures that ``signoff run --record`` wrote on the detour_split
+  layout; the sign-off command generates it.

@@ -2,16 +2,16 @@ name,figure,value
 cbus,bench_cmd_latency_half,6
 cbus,bench_cmd_per_cycle,1.75
 cbus,bench_push_per_cycle,1.75
-cbus,cell_area_um2,443422
+cbus,cell_area_um2,464268
 cbus,core_area_um2,4.98587e+06
 cbus,die_area_um2,5.08897e+06
 cbus,excepted_endpoints,1362
 cbus,exceptions,11
-cbus,hold_slack_ns,0.031243
+cbus,hold_slack_ns,0.068402
 cbus,max_delays_ns,12
 cbus,period_ns,12
-cbus,power_mw,96.0343
-cbus,setup_slack_ns,0.719771
+cbus,power_mw,99.1279
+cbus,setup_slack_ns,0.870311
 cbus,synth_cells,24622
 cbus,timed_endpoints,39529
-cbus,wire_length_um,3.14071e+06
+cbus,wire_length_um,3.24854e+06
