@@ -111,6 +111,12 @@ min = 1.75
 figure = "bench_cmd_latency_half"
 max = 7
 
+# The outline frozen with the RTL: a 1.6:1 die of 2,853.48 x 1,783.425 um, sized for 46% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 5088000
+max = 5090000
+
 [[timing.port]]
 name = "clk_*"
 driver = "sky130_fd_sc_hd__clkbuf_8"
