@@ -193,8 +193,13 @@ module cbus_tb;
     );
   end
 
+  // the ring master follows the node's clock, which is clk_core in test mode
+  logic ring_master_clk;
+
+  assign ring_master_clk = test_mode ? clk_core : clk_ring;
+
   cbus_tb_ring u_ring (
-    .clk       (clk_ring),
+    .clk       (ring_master_clk),
     .rst_n     (rst_ring_n),
     .in_valid  (ring_in_valid),
     .in_data   (ring_in_data),
@@ -236,9 +241,27 @@ module cbus_tb;
   logic core_in_reset = 1'b0;
   logic reset_touched = 1'b0;
 
+  // The engines drop their transactions from the board before it is cleared, and then take back the
+  // transfer registers of the commands that they still offer.
   always @(negedge rst_core_n) begin
     board::live = 1'b1;
+    g_engine[0].u_engine.drop_transactions();
+    g_engine[1].u_engine.drop_transactions();
+    g_engine[2].u_engine.drop_transactions();
+    g_engine[3].u_engine.drop_transactions();
+    g_engine[4].u_engine.drop_transactions();
+    g_engine[5].u_engine.drop_transactions();
+    g_engine[6].u_engine.drop_transactions();
+    g_engine[7].u_engine.drop_transactions();
     board::flush();
+    g_engine[0].u_engine.keep_offer();
+    g_engine[1].u_engine.keep_offer();
+    g_engine[2].u_engine.keep_offer();
+    g_engine[3].u_engine.keep_offer();
+    g_engine[4].u_engine.keep_offer();
+    g_engine[5].u_engine.keep_offer();
+    g_engine[6].u_engine.keep_offer();
+    g_engine[7].u_engine.keep_offer();
     core_in_reset = 1'b1;
     reset_touched = 1'b1;
   end
@@ -550,6 +573,32 @@ module cbus_tb;
     endcase
   endfunction
 
+  function automatic logic engine_held(int e, command c);
+    case (e)
+      0: return g_engine[0].u_engine.held_at_reset(c);
+      1: return g_engine[1].u_engine.held_at_reset(c);
+      2: return g_engine[2].u_engine.held_at_reset(c);
+      3: return g_engine[3].u_engine.held_at_reset(c);
+      4: return g_engine[4].u_engine.held_at_reset(c);
+      5: return g_engine[5].u_engine.held_at_reset(c);
+      6: return g_engine[6].u_engine.held_at_reset(c);
+      default: return g_engine[7].u_engine.held_at_reset(c);
+    endcase
+  endfunction
+
+  function automatic logic engine_owes(int e, command c);
+    case (e)
+      0: return g_engine[0].u_engine.owes(c);
+      1: return g_engine[1].u_engine.owes(c);
+      2: return g_engine[2].u_engine.owes(c);
+      3: return g_engine[3].u_engine.owes(c);
+      4: return g_engine[4].u_engine.owes(c);
+      5: return g_engine[5].u_engine.owes(c);
+      6: return g_engine[6].u_engine.owes(c);
+      default: return g_engine[7].u_engine.owes(c);
+    endcase
+  endfunction
+
   function automatic logic copro_idle(int t);
     case (t)
       0: return g_copro[0].u_copro.idle();
@@ -649,6 +698,15 @@ module cbus_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "write_behind_reads": begin
+        power_up();
+        write_behind_reads();
+      end
+      "pull_across_reset": begin
+        power_up();
+        moderate_pressure();
+        pull_across_reset();
+      end
       default: board::fail($sformatf("unknown test %s", test));
     endcase
 

@@ -47,6 +47,12 @@ module cbus_tb_copro
   int wr_credits_owed;
   longint tick;
   longint last_due;
+  int write_commands;
+  int write_bursts;
+  logic in_burst;
+`ifdef CBUS_TB_COMMAND_LAG
+  logic [52:0] late_commands [$];
+`endif
 
   function automatic int chance(int pct);
     return int'($urandom_range(99, 0) < pct);
@@ -68,6 +74,12 @@ module cbus_tb_copro
     cmd_credits_held = 0;
     wr_credits_owed = 0;
     last_due = 0;
+    write_commands = 0;
+    write_bursts = 0;
+    in_burst = 1'b0;
+`ifdef CBUS_TB_COMMAND_LAG
+    late_commands.delete();
+`endif
   endfunction
 
   initial begin
@@ -93,24 +105,47 @@ module cbus_tb_copro
     job_t job;
     word_t word;
     logic [32:0] incoming;
+    logic [52:0] command_port;
     burst result;
     if (board::live && rst_n && edge_en) begin
       tick++;
+      command_port = {cmd_valid, cmd_op, cmd_len, cmd_addr, cmd_arg};
+`ifdef CBUS_TB_COMMAND_LAG
+      // bad input: the model sees every command this many target cycles late
+      late_commands.push_back(command_port);
+      command_port = late_commands.size() > `CBUS_TB_COMMAND_LAG ? late_commands.pop_front() : '0;
+`endif
+
+      // A write's first word must come in a later target cycle than its command, so only the
+      // commands of earlier edges count here.
+      if (wr_valid && !in_burst) begin
+        assert (write_commands > write_bursts)
+          else $error("target %0d: first word %h of write %0d came before its command on T_cmd_valid",
+                      TARGET, wr_data, write_bursts + 1);
+        write_bursts++;
+      end
+      if (wr_valid) begin
+        in_burst = !wr_last;
+      end
+      if (command_port[52] && command_port[48]) begin
+        write_commands++;
+      end
 
       // ports loaded at the previous edge of this clock
-      if (cmd_valid) begin
+      if (command_port[52]) begin
         if (cmd_credits_held >= CMD_CREDITS) begin
           board::fail($sformatf("target %0d: command without credit", TARGET));
         end
         cmd_credits_held++;
-        result = board::copro_command(TARGET, cmd_op, cmd_len, cmd_addr, cmd_arg);
-        job.write = cmd_op[0];
+        result = board::copro_command(TARGET, command_port[51:48], command_port[47:44], command_port[43:12],
+                                      command_port[11:0]);
+        job.write = command_port[48];
         job.credited = knobs::early_credit[TARGET];
         if (job.credited) begin
           cmd_credits_owed++;
         end
-        job.len = cmd_len;
-        job.addr = cmd_addr;
+        job.len = command_port[47:44];
+        job.addr = command_port[43:12];
         job.result = result;
         jobs.push_back(job);
       end

@@ -214,6 +214,7 @@ module cbus_tb_engine
       board::note_progress();
       pull_index++;
       if (pull_index == int'(c.len) + 1) begin
+        c.pulled_cycle = board::cycle;
         board::window_mark(ENGINE, int'(c.xfer), pull_index, 1'b0);
         void'(pulling.pop_front());
         pull_index = 0;
@@ -242,16 +243,88 @@ module cbus_tb_engine
     end
   end
 
-  // a core reset loses everything past the port, but the presented command stays
   always @(negedge rst_n) begin
     reset_between <= 1'b1;
+    pull_data_valid <= 1'b0;
+  end
+
+  // The chip resets the engine's transactions with the block: every taken pull request and every
+  // read still owed to the engine is dropped. A command offered but not yet taken stays offered.
+  // The testbench calls this before it clears the board, and keep_offer after.
+  command reset_pulls [$];
+  command reset_reads [$];
+
+  function automatic void drop_transactions();
+    reset_pulls = pulling;
+    reset_reads.delete();
+    for (int t = 0; t < TARGETS; t++) begin
+      foreach (board::posted[ENGINE][t][i]) begin
+        if (!board::posted[ENGINE][t][i].write()) begin
+          reset_reads.push_back(board::posted[ENGINE][t][i]);
+        end
+      end
+      foreach (board::reads[t][i]) begin
+        if (board::reads[t][i].cmd.engine == ENGINE) begin
+          reset_reads.push_back(board::reads[t][i].cmd);
+        end
+      end
+    end
+`ifdef CBUS_TB_ENGINE_KEEPS_STATE
+    // bad input: the engine keeps its transactions across the reset
+    foreach (reset_pulls[i]) begin
+      $display("engine %0d keeps across the core reset: pull request xfer %0d len %0d of %s",
+               ENGINE, reset_pulls[i].xfer, int'(reset_pulls[i].len) + 1, reset_pulls[i].show());
+    end
+`else
+    foreach (reset_pulls[i]) begin
+      $display("engine %0d drops at the core reset: pull request xfer %0d len %0d of %s",
+               ENGINE, reset_pulls[i].xfer, int'(reset_pulls[i].len) + 1, reset_pulls[i].show());
+    end
+    foreach (reset_reads[i]) begin
+      $display("engine %0d drops at the core reset: read into xfer %0d len %0d of %s",
+               ENGINE, reset_reads[i].xfer, int'(reset_reads[i].len) + 1, reset_reads[i].show());
+    end
     pulling.delete();
     pull_index = 0;
-    pull_data_valid <= 1'b0;
+`endif
+  endfunction
+
+  function automatic void keep_offer();
     if (offering) begin
       board::window_mark(ENGINE, int'(current.xfer), int'(current.len) + 1, 1'b1);
     end
-  end
+`ifdef CBUS_TB_ENGINE_KEEPS_STATE
+    foreach (reset_reads[i]) begin
+      board::window_mark(ENGINE, int'(reset_reads[i].xfer), int'(reset_reads[i].len) + 1, 1'b1);
+    end
+    foreach (pulling[i]) begin
+      board::window_mark(ENGINE, int'(pulling[i].xfer), int'(pulling[i].len) + 1, 1'b1);
+    end
+`endif
+  endfunction
+
+  function automatic logic held_at_reset(command c);
+    foreach (reset_pulls[i]) begin
+      if (reset_pulls[i] == c) begin
+        return 1'b1;
+      end
+    end
+    foreach (reset_reads[i]) begin
+      if (reset_reads[i] == c) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic owes(command c);
+    foreach (pulling[i]) begin
+      if (pulling[i] == c) begin
+        return 1'b1;
+      end
+    end
+    return !c.write() && !board::window_free(ENGINE, int'(c.xfer), int'(c.len) + 1);
+  endfunction
 
   function automatic void add(command c);
     plan.push_back(c);

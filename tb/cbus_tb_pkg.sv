@@ -25,6 +25,8 @@ package cbus_tb_pkg;
     logic [15:0] expect_mask = '0;
     longint accept_cycle;
     longint arrival;
+    longint pulled_cycle = -1;
+    longint data_arrival = -1;
     logic presented = 1'b0;
     int overtaken = 0;
 
@@ -252,6 +254,9 @@ package cbus_tb_pkg;
       index = write_word[target];
       if (index == 0 && cycle <= c.arrival) begin
         fail($sformatf("target %0d: write data in the cycle of its command %s", target, c.show()));
+      end
+      if (index == 0) begin
+        c.data_arrival = cycle;
       end
       if (data !== c.data[index] || last !== (index == int'(c.len))) begin
         fail($sformatf("target %0d: write word %0d data %h last %b, expected %h last %b for %s",

@@ -226,6 +226,68 @@ task automatic test_collide();
   drain(20000);
   queue_fill();
   length_fifo_fill();
+  write_behind_reads();
+endtask
+
+// Eight hash reads wait in the queue when a one-word write is granted, so its pull completes long
+// before its command reaches the head, and the coprocessor model checks that the word still follows
+// the command.
+task automatic write_behind_reads();
+  command write;
+  longint accepted;
+  longint delivered;
+  int queued;
+  int waited;
+  set_modes(PLAN);
+  full_rate();
+
+  // the first eight reads use up the hash credits, the next eight stay queued
+  knobs::credit_rate_pct[3] = 0;
+  accepted = board::accepted;
+  delivered = board::delivered[3];
+  for (int e = 0; e < ENGINES; e++) begin
+    post_bursts(e, 3, 1'b0, 2, 1);
+  end
+  waited = 0;
+  while (!(board::accepted - accepted >= 16 && board::delivered[3] - delivered >= CMD_CREDITS) && waited < 400) begin
+    cycles(1);
+    waited++;
+  end
+  cycles(8);
+
+  write = single(0, 3, 1'b1, 1, 32'h0000_0a80);
+  plan(write);
+  waited = 0;
+  while (!engine_idle(0) && waited < 100) begin
+    cycles(1);
+    waited++;
+  end
+  queued = 0;
+  for (int e = 0; e < ENGINES; e++) begin
+    foreach (board::posted[e][3][i]) begin
+      if (!board::posted[e][3][i].write()) begin
+        queued++;
+      end
+    end
+  end
+  if (queued != 8) begin
+    board::fail($sformatf("%0d hash reads queued when the write was granted, expected 8", queued));
+  end
+  cycles(40);
+  knobs::credit_rate_pct[3] = 100;
+  drain(3000);
+
+  if (!write.presented || write.pulled_cycle < 0 || write.data_arrival < 0) begin
+    board::fail($sformatf("write behind reads: %s was not pulled, presented and written", write.show()));
+  end else begin
+    $display("write behind reads: pulled %0d cycles after the grant, presented after %0d, data after %0d",
+             write.pulled_cycle - write.accept_cycle, write.arrival - write.accept_cycle,
+             write.data_arrival - write.accept_cycle);
+    if (write.arrival - write.pulled_cycle < 8 * 4) begin
+      board::fail($sformatf("the write's pull completed only %0d cycles before its command",
+                            write.arrival - write.pulled_cycle));
+    end
+  end
 endtask
 
 // A coprocessor that returns command credits at once takes writes until the write-length FIFO is full,
@@ -806,6 +868,25 @@ task automatic test_ring();
   ring_check_write(REG_SCRATCH, 32'h600d_cafe, "SCRATCH");
   ring_reset(RING_RESET_NS);
   ring_expect(REG_SCRATCH, 32'h600d_cafe, "SCRATCH after a ring reset");
+
+  ring_in_test_mode();
+endtask
+
+// With test_mode high and scan_en low, as in a capture cycle of a scan test, the ring node runs on
+// clk_core and frames for other nodes pass as in functional mode. test_mode changes only while both
+// clocks are low, so that the ring clock mux makes no extra edge.
+task automatic ring_in_test_mode();
+  wait (clk_core === 1'b0 && clk_ring === 1'b0);
+  test_mode = 1'b1;
+  cycles(4);
+  u_ring.pass_through(7'd5);
+  u_ring.pass_through(7'd0);
+  cycles(4);
+
+  wait (clk_core === 1'b0 && clk_ring === 1'b0);
+  test_mode = 1'b0;
+  repeat (2) @(posedge clk_ring);
+  ring_expect(REG_SCRATCH, 32'h600d_cafe, "SCRATCH after test mode");
 endtask
 
 // Each queue is filled to its last entry with nobody left waiting, and then one engine waits for it.
@@ -1005,31 +1086,60 @@ task automatic reads_across_reset();
   end
 endtask
 
-// the engine drops a pull request that it took before the reset, and the next write carries its own word
+// Engine 2 has taken a 16-word pull request and waits for a read when the core is reset. It must drop
+// both, or its next write would be given the 16 old words, which carry no tag.
 task automatic pull_across_reset();
   command earlier;
+  command read;
   command after;
+  command read_after;
   int waited;
   set_modes(PLAN);
-  knobs::pull_data_hold[0] = 1'b1;
-  earlier = single(0, 0, 1'b1, 1, 32'h0000_0d00);
+  knobs::pull_data_hold[2] = 1'b1;
+  knobs::push_ready_pinned[2] = 1'b1;
+  knobs::push_ready_pin[2] = 2'b00;
+  earlier = single(2, 2, 1'b1, 16, 32'h0000_0d00);
+  read = single(2, 0, 1'b0, 4, 32'h0000_0d40);
   plan(earlier);
+  plan(read);
   waited = 0;
-  while (engine_owed(0) == 0 && waited < 300) begin
+  while (!(engine_owed(2) > 0 && read.presented) && waited < 300) begin
     cycles(1);
     waited++;
   end
-  if (engine_owed(0) == 0) begin
-    board::fail("engine 0 never took the pull request of its write");
+  if (engine_owed(2) == 0) begin
+    board::fail("engine 2 never took the pull request of its write");
   end
+  if (!read.presented) begin
+    board::fail("the read of engine 2 was not presented before the core reset");
+  end
+
   core_reset(CORE_RESET_CYCLES, -1);
-  knobs::pull_data_hold[0] = 1'b0;
-  after = single(0, 0, 1'b1, 1, 32'h0000_0d01);
+  knobs::pull_data_hold[2] = 1'b0;
+  knobs::push_ready_pinned[2] = 1'b0;
+  if (!engine_held(2, earlier)) begin
+    board::fail($sformatf("the core reset found no pull request outstanding in engine 2 for %s", earlier.show()));
+  end else if (engine_owes(2, earlier)) begin
+    board::fail($sformatf("engine 2 kept the pull request of %s across the core reset", earlier.show()));
+  end
+  if (!engine_held(2, read)) begin
+    board::fail($sformatf("the core reset found engine 2 waiting for no read, expected %s", read.show()));
+  end else if (engine_owes(2, read)) begin
+    board::fail($sformatf("engine 2 still waits for the read %s that the core reset discarded", read.show()));
+  end
+
+  // the next write must carry its own words
+  after = single(2, 2, 1'b1, 16, 32'h0000_0e00);
+  read_after = single(2, 0, 1'b0, 4, 32'h0000_0e40);
   plan(after);
+  plan(read_after);
   wait_open();
   drain(3000);
-  if (!after.presented) begin
-    board::fail("the first write after the core reset was not presented");
+  if (!after.presented || after.data_arrival < 0) begin
+    board::fail("the first write after the core reset was not presented with its data");
+  end
+  if (!read_done(read_after)) begin
+    board::fail("the first read of engine 2 after the core reset did not return");
   end
 endtask
 
