@@ -197,6 +197,37 @@ finding.
      - The report pairs every register with each register in the fan-in of
        its data inputs.
      - ``make check_clocks``
+   * - R17
+     - high
+     - Engine 2 has taken a 16-word pull request and not yet sent its data
+       when ``rst_core_n`` is pulsed. The block forgets the request, but the
+       engine does not. After the reset the engine posts a new write, the
+       block issues its pull request, and the engine first sends the 16 old
+       words, which carry no tag, so the block writes them to the new
+       address. An engine that waits for a read that the reset discarded
+       waits forever. No length of the block's reset clears state held in an
+       engine.
+     - The chip resets the command, pull and push transaction state of every
+       engine with ``rst_core_n``, as the Interface, section Resets, states.
+       The minimum reset length already covers an engine on ``clk_core``.
+       The block is unchanged.
+     - ``test=reset_core``, where engine 2 holds a 16-word pull request and
+       a read across a core reset, and the testbench's engine model drops
+       them and checks that it holds neither afterwards
+   * - R18
+     - medium
+     - Write data must come no earlier than the target cycle after its
+       command. The hash queue holds eight reads when a one-word write is
+       granted. Its command needs at least eight ``clk_qtr`` periods to reach
+       the head, while its pull completes after about 10 core cycles, so the
+       word waits in the pull buffer long before its command leaves.
+     - None needed. A write's length enters the write-length FIFO at the
+       edge that presents its command, and the pull buffer is read only for
+       lengths in that FIFO, so the first word follows ``T_cmd_valid`` by two
+       target cycles at the earliest.
+     - ``test=collide`` (eight hash reads queued ahead of a one-word write),
+       and in every run an assertion in the coprocessor model that a write's
+       first word comes after its command
 
 Three points were left to the design, with no fault found in the plan. A
 core-side counter that samples a half-rate credit must count it once, not once

@@ -466,8 +466,8 @@ Both resets are asserted asynchronously and released in step with their
 domain's clock. ``rst_core_n`` clears the core logic and both target clock
 domains, and stops ``clk_half`` and ``clk_qtr``. ``rst_ring_n`` clears the ring
 node and the core-side responder of its handshake. The chip resets the
-coprocessors together with ``rst_core_n``. No port takes a transfer while the
-logic behind it is in reset.
+coprocessors and the transaction state of every engine together with
+``rst_core_n``. No port takes a transfer while the logic behind it is in reset.
 
 ========================================  ======================  ======================
 Port                                      During the core reset   During the ring reset
@@ -492,14 +492,27 @@ signal. Inputs to the logic in reset are ignored.
 
 ``rst_core_n`` must be held low for at least 8 core cycles (96 ns) and
 ``rst_ring_n`` for at least one ring cycle (50 ns). The Specification, section
-Resets, derives both.
+Resets, derives both. The 8 cycles also cover the engines. An engine runs on
+``clk_core`` and, like the block, must see the reset low at two clock edges,
+which a pulse of three core periods (36 ns) ensures from any phase.
 
 A core reset discards every command, pull request, pull burst, write word and
-push in flight, and nothing partial is presented afterwards. At a core reset
-every engine must drop the pull requests that it has taken, stop
-``pull_data_valid`` and abandon every command that it posted before the reset,
-because the block cannot tell a word of an old request from one of a new
-request. The credits
+push in flight, and nothing partial is presented afterwards. The block holds
+no record of what an engine has taken, and pull data carries no tag, so the
+chip resets the following in every engine with the same pin:
+
+* Commands. Every command that the block has taken is abandoned. A command
+  that is offered but not yet taken may stay offered, and is taken once
+  ``cmd_ready`` rises.
+* Pull requests. Every pull request that the engine has taken is dropped
+  with the words not yet sent, and ``pull_data_valid`` falls.
+* Pushes. Every read that waits for push words is abandoned, and its
+  transfer registers are free again.
+
+An engine that kept a taken pull request would answer the first pull request
+after the reset with the old words, and the block would write them to the
+address of the new write. An engine that kept a read would wait for it
+forever. The credits
 restart at 8 command and 8 write-data credits per target, and the queues,
 pull list and buffers are empty. The core logic is released at edge R, the
 second rising edge of ``clk_core`` after ``rst_core_n`` rises, or the third when
