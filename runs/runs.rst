@@ -42,5 +42,7 @@ Records:
   the result and the insertion delay before and after.
 * ``signoff_trunk.rst``: the two full sign-off runs with the clock lines, the second one
   SIGNOFF PASS.
+* ``mutants.rst``: the survivor of sign-off's default mutant draw and the test that now
+  catches it.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote on the detour_split
   layout; the sign-off command generates it.
