@@ -1,25 +1,36 @@
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_SDC := constraints/cbus_handoff.sdc
 HANDOFF_MODEL_SDC = $(HANDOFF_SDC) $(SDC_FUNC) constraints/cbus_common.sdc
+HANDOFF_MODES := func shift
+HANDOFF_MODE_SDCS = $(foreach mode,$(HANDOFF_MODES),$(CORNERS:%=$(HANDOFF_DIR)/cbus_$(mode)_%.sdc))
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,cbus.gds cbus.lef cbus_slow.lib cbus_fast.lib cbus.v \
-  cbus_slow.spef cbus_fast.spef cbus_func.sdc cbus_shift.sdc cbus_clocks_slow.txt cbus_clocks_fast.txt)
+  cbus_slow.spef cbus_fast.spef cbus_clocks_slow.txt cbus_clocks_fast.txt) $(HANDOFF_MODE_SDCS)
 
 .PHONY: handoff handoff_bad
 
 # One session a view, with the router and the stage environment of the flow.
 define run_handoff
 @mkdir -p $(PNR_LOG_DIR) $(HANDOFF_DIR)
-@echo "handoff $(1): flow/handoff.tcl, log in $(PNR_LOG_DIR)/handoff_$(1).log"
-@$(PNR_ENV) SDC_FILE=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR) $(2) $(ROUTER) -exit flow/handoff.tcl \
+@echo "handoff $(1): $(3), log in $(PNR_LOG_DIR)/handoff_$(1).log"
+@$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(2) $(ROUTER) -exit $(3) \
   > $(PNR_LOG_DIR)/handoff_$(1).log 2>&1 || (tail -n 30 $(PNR_LOG_DIR)/handoff_$(1).log; exit 1)
 endef
 
 $(HANDOFF_DIR)/cbus.lef: flow/handoff.tcl $(FLOW_COMMON) $(FINAL_BASE).odb
-	$(call run_handoff,abstract,VIEW=abstract)
+	$(call run_handoff,abstract,SDC_FILE=$(HANDOFF_SDC) VIEW=abstract,flow/handoff.tcl)
 
 $(HANDOFF_DIR)/cbus_%.lib: flow/handoff.tcl $(FLOW_COMMON) $(HANDOFF_MODEL_SDC) $(FINAL_BASE).odb $(FINAL_BASE).%.spef $(KIT_SRAM_LIBS)
-	$(call run_handoff,$*,VIEW=model CORNER=$*)
+	$(call run_handoff,$*,SDC_FILE=$(HANDOFF_SDC) VIEW=model CORNER=$*,flow/handoff.tcl)
+
+# Both modes of a corner are written by one session, from the flow's own constraints. The
+# header of each file names the commit of the work tree that wrote it.
+SOURCE_COMMIT = $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
+SOURCE_CLEAN = $(shell test -z "$$(git status --porcelain 2>&1)" && echo 1 || echo 0)
+
+$(HANDOFF_DIR)/cbus_func_%.sdc $(HANDOFF_DIR)/cbus_shift_%.sdc: flow/handoff_sdc.tcl $(FLOW_COMMON) $(SDC_FILES) \
+  $(FINAL_BASE).odb $(FINAL_BASE).%.spef $(KIT_SRAM_LIBS)
+	$(call run_handoff,sdc_$*,CORNER=$* SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_CLEAN=$(SOURCE_CLEAN),flow/handoff_sdc.tcl)
 
 # copies of the final layout
 $(HANDOFF_DIR)/cbus.gds: $(FINAL_BASE).gds
@@ -39,22 +50,26 @@ $(HANDOFF_DIR)/cbus_clocks_%.txt: $(PNR_DIR)/reports/cbus_final.clocks.%.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Each mode's constraints take the common file in place of the line that sources it, so
-# that one file a mode stands alone.
-$(HANDOFF_DIR)/cbus_%.sdc: constraints/cbus_%.sdc constraints/cbus_common.sdc
-	@mkdir -p $(@D)
-	sed -e '/^source .*cbus_common\.sdc\]$$/{r constraints/cbus_common.sdc' -e 'd;}' $< > $@
-
 # view check
 check_handoff = python3 scripts/check_handoff.py --top $(TOP) --def $(FINAL_BASE).def \
-  --lef $(1) --slow-lib $(2) --fast-lib $(3) --netlist $(HANDOFF_DIR)/cbus.v \
-  --sdc $(HANDOFF_DIR)/cbus_func.sdc --sdc $(HANDOFF_DIR)/cbus_shift.sdc --clock clk_core --clock clk_ring \
-  $(filter %.gds %.spef %.txt,$(HANDOFF_VIEWS))
+  --lef $(1) --slow-lib $(2) --fast-lib $(3) --netlist $(HANDOFF_DIR)/cbus.v --clock clk_core --clock clk_ring \
+  $(foreach corner,$(CORNERS),--spef $(corner) $(HANDOFF_DIR)/cbus_$(corner).spef) $(filter %.gds %.txt,$(HANDOFF_VIEWS))
 
+# timing check
+# Each hand-off SDC is timed in a fresh session of the timer against the flow's own constraints
+# of its mode.
+TIMER ?= sta
+HANDOFF_JOBS ?= 4
+HANDOFF_TIMING = --timer $(TIMER) --jobs $(HANDOFF_JOBS) \
+  $(foreach mode,$(HANDOFF_MODES),--flow-sdc $(mode) constraints/cbus_$(mode).sdc) \
+  --liberty slow $(LIB_SLOW) $(KIT_SRAM_LIBS) --liberty fast $(LIB_FAST) $(KIT_SRAM_LIBS)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),--sdc $(mode) $(corner) $(HANDOFF_DIR)/cbus_$(mode)_$(corner).sdc))
 handoff: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py
-	$(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib)
+	$(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) \
+	  $(HANDOFF_TIMING) $(handoff_sdcs) --work $(HANDOFF_DIR)/check
 
-# The check must refuse a LEF with one pin renamed, and the two models given the wrong way round.
+# The check must refuse a LEF with one pin renamed, the two models given the wrong way round, an
+# SDC that sources a helper beside it, and an SDC without the delay of one port.
 HANDOFF_BAD_DIR = $(BUILD)/handoff_bad
 
 handoff_bad: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py
@@ -67,4 +82,15 @@ handoff_bad: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py
 	! $(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_DIR)/cbus_fast.lib,$(HANDOFF_DIR)/cbus_slow.lib) \
 	  > $(HANDOFF_BAD_DIR)/corners_swapped.log 2>&1
 	grep -q 'fast model is not faster' $(HANDOFF_BAD_DIR)/corners_swapped.log
-	@echo "check_handoff rejects tests/cases/handoff_pin_renamed.sed and swapped corner models"
+	sed -f tests/cases/handoff_sdc_helper.sed $(HANDOFF_DIR)/cbus_func_slow.sdc > $(HANDOFF_BAD_DIR)/cbus_func_slow_helper.sdc
+	! $(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) $(HANDOFF_TIMING) \
+	  --sdc func slow $(HANDOFF_BAD_DIR)/cbus_func_slow_helper.sdc --work $(HANDOFF_BAD_DIR)/helper > $(HANDOFF_BAD_DIR)/helper.log 2>&1
+	grep -q 'source is not an SDC command' $(HANDOFF_BAD_DIR)/helper.log
+	grep -q 'handoff_func_slow: the timer session failed (session error: .*couldn.t read file .*sdc.tcl' $(HANDOFF_BAD_DIR)/helper.log
+	sed -f tests/cases/handoff_sdc_port_dropped.sed $(HANDOFF_DIR)/cbus_func_slow.sdc > $(HANDOFF_BAD_DIR)/cbus_func_slow_dropped.sdc
+	! grep -q '^set_input_delay .*[{ ]hash_push_valid[ }]' $(HANDOFF_BAD_DIR)/cbus_func_slow_dropped.sdc
+	! $(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) $(HANDOFF_TIMING) \
+	  --sdc func slow $(HANDOFF_BAD_DIR)/cbus_func_slow_dropped.sdc --work $(HANDOFF_BAD_DIR)/dropped > $(HANDOFF_BAD_DIR)/dropped.log 2>&1
+	grep -q 'hash_push_valid setup slack .* ns under the flow.s constraints, none under the hand-off file' $(HANDOFF_BAD_DIR)/dropped.log
+	@echo "check_handoff rejects tests/cases/handoff_pin_renamed.sed, swapped corner models," \
+	  "tests/cases/handoff_sdc_helper.sed and tests/cases/handoff_sdc_port_dropped.sed"

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
+import subprocess
 import sys
 
 
@@ -333,11 +335,61 @@ def check_spef(path, top):
         raise ViewError(f"{path}: no SPEF header for design {top}")
 
 
-def check_sdc(path):
+# constraints
+
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
+    "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_input_delay", "set_output_delay",
+    "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_load", "set_driving_cell",
+    "set_input_transition", "set_case_analysis", "set_disable_timing", "set_timing_derate", "set_max_transition",
+    "set_max_capacitance", "set_max_fanout", "set_clock_gating_check", "set_units",
+}
+
+
+SDC_QUERIES = {
+    "get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells", "list", "current_design",
+    "all_inputs", "all_outputs", "all_clocks", "all_registers",
+}
+
+
+def sdc_commands(path):
     with open(path) as file:
-        for number, line in enumerate(file, 1):
-            if re.match(r"\s*source\b.*info\s+script", line):
-                raise ViewError(f"{path}:{number}: sources a file beside it, so the copy is not self-contained")
+        lines = file.read().split("\n")
+    commands = []
+    pending = ""
+    for number, line in enumerate(lines, 1):
+        if not pending:
+            start = number
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        line = (pending + line).strip()
+        pending = ""
+        if line and not line.startswith("#"):
+            commands.append((start, line))
+    return lines, commands
+
+
+# A hand-off SDC must stand alone in any timer: SDC commands and object queries only, with no
+# variable, procedure, sourced file or environment.
+def check_sdc(path):
+    problems = []
+    _, commands = sdc_commands(path)
+    for number, line in commands:
+        word = line.split()[0]
+        literal = line
+        while re.search(r"\{[^{}]*\}", literal):
+            literal = re.sub(r"\{[^{}]*\}", "word", literal)
+        queries = set(re.findall(r"\[\s*([^\s\]]+)", literal)) - SDC_QUERIES
+        if word not in SDC_COMMANDS:
+            problems.append(f"{path}:{number}: {word} is not an SDC command")
+        elif "$" in literal:
+            problems.append(f"{path}:{number}: uses a Tcl variable")
+        elif queries:
+            problems.append(f"{path}:{number}: calls {' '.join(sorted(queries))}")
+    if not commands:
+        problems.append(f"{path}: no constraints")
+    return problems
 
 
 def compare_pins(reference_name, reference, other_name, other):
@@ -354,6 +406,150 @@ def compare_pins(reference_name, reference, other_name, other):
     return problems
 
 
+# timing sessions
+# Each session is a fresh timer that reads the netlist, the corner's Liberty files, the SPEF and
+# one SDC, and writes the worst setup and hold slack of every port.
+
+def tcl_words(items):
+    return " ".join("{" + item + "}" for item in items)
+
+
+def slack_session(work, name, libraries, netlist, top, spef, sdc, tree):
+    output = os.path.join(work, f"{name}.slacks")
+    lines = [f"foreach lib {{{tcl_words(libraries)}}} {{ read_liberty $lib }}",
+             f"read_verilog {{{netlist}}}",
+             f"link_design {top}",
+             f"read_spef {{{spef}}}"]
+    # the flow's constraints count port delays from the clock tree only once it is built
+    if tree:
+        lines.append("set clock_tree_built 1")
+    lines += [f"read_sdc {{{sdc}}}",
+              f"set file [open {{{output}}} w]",
+              "foreach port [get_ports *] {",
+              "  puts $file \"[get_full_name $port] [get_property $port direction] "
+              "[get_property $port slack_max] [get_property $port slack_min]\"",
+              "}",
+              "close $file"]
+    return {"name": name, "script": lines, "output": output}
+
+
+def run_session(timer, work, session):
+    script = os.path.join(work, session["name"] + ".tcl")
+    log = os.path.join(work, session["name"] + ".log")
+    body = "\n".join("  " + line for line in session["script"])
+    with open(script, "w") as file:
+        file.write(f"if {{[catch {{\n{body}\n}} error]}} {{\n  puts \"session error: $error\"\n  exit 1\n}}\n")
+    with open(log, "w") as file:
+        status = subprocess.run([timer, "-no_init", "-exit", script], stdout=file, stderr=subprocess.STDOUT).returncode
+    with open(log) as file:
+        text = file.read()
+    problems = []
+    if status != 0 or not os.path.isfile(session["output"]):
+        reason = re.findall(r"session error: .*|Error.*", text)
+        problems.append(f"{session['name']}: the timer session failed ({reason[-1] if reason else f'exit {status}'}), see {log}")
+    # a constraint that names nothing is only a warning to the timer
+    for warning in re.findall(r"^Warning.*$", text, re.M)[:5]:
+        problems.append(f"{session['name']}: {warning}")
+    return problems
+
+
+def read_slacks(path):
+    slacks = {}
+    with open(path) as file:
+        for line in file:
+            name, direction, setup, hold = line.split()
+            slacks[name] = (direction, *[None if value == "INF" or abs(float(value)) > 1e20 else float(value)
+                                         for value in (setup, hold)])
+    return slacks
+
+
+def port_group(name):
+    base = name.split("[")[0]
+    return base.split("_")[0] if "_" in base else base
+
+
+def slack_text(value):
+    return "none" if value is None else f"{value:.4f}"
+
+
+# Every port must have the same worst setup and hold slack under the flow's constraints and under
+# the hand-off file, within the tolerance. A port that only one of them times is a miss.
+def compare_slacks(label, flow, handoff, tolerance):
+    problems = []
+    groups = {}
+    for name in sorted(flow):
+        if name not in handoff:
+            problems.append(f"{label}: port {name} is missing from the hand-off session")
+            continue
+        direction = flow[name][0]
+        group = groups.setdefault((port_group(name), direction), {"ports": 0, "worst": 0.0, "flow": [None, None], "handoff": [None, None]})
+        group["ports"] += 1
+        for index, check in ((1, "setup"), (2, "hold")):
+            ours, theirs = flow[name][index], handoff[name][index]
+            for key, value in (("flow", ours), ("handoff", theirs)):
+                if value is not None and (group[key][index - 1] is None or value < group[key][index - 1]):
+                    group[key][index - 1] = value
+            if ours is None and theirs is None:
+                continue
+            if ours is None or theirs is None:
+                problems.append(f"{label}: {name} {check} slack {slack_text(ours)} ns under the flow's constraints, "
+                                f"{slack_text(theirs)} under the hand-off file")
+                continue
+            group["worst"] = max(group["worst"], abs(ours - theirs))
+            if abs(ours - theirs) > tolerance:
+                problems.append(f"{label}: {name} {check} slack {ours:.4f} ns under the flow's constraints, "
+                                f"{theirs:.4f} under the hand-off file")
+    print(f"{label}: worst port slack in ns, flow constraints against the hand-off file")
+    print(f"  {'ports':<8} {'dir':<6} {'count':>5} {'setup flow':>11} {'hand-off':>9} {'hold flow':>10} {'hand-off':>9} {'max diff':>9}")
+    for (group, direction), entry in sorted(groups.items()):
+        print(f"  {group:<8} {direction[:3]:<6} {entry['ports']:>5} {slack_text(entry['flow'][0]):>11} "
+              f"{slack_text(entry['handoff'][0]):>9} {slack_text(entry['flow'][1]):>10} {slack_text(entry['handoff'][1]):>9} "
+              f"{entry['worst']:>9.4f}")
+    return problems
+
+
+def check_timing(args, models):
+    problems = []
+    work = args.work
+    os.makedirs(work, exist_ok=True)
+    flow_sdcs = dict(args.flow_sdc)
+    spefs = dict(args.spef)
+    libraries = {entry[0]: entry[1:] for entry in args.liberty}
+    handoff_files = {(mode, corner): path for mode, corner, path in args.sdc}
+
+    for mode, corner in sorted(handoff_files):
+        for what, table, key in (("flow constraints", flow_sdcs, mode), ("SPEF", spefs, corner), ("Liberty files", libraries, corner)):
+            if key not in table:
+                problems.append(f"{mode} at {corner}: no {what} given, so the ports cannot be timed")
+    if problems:
+        return problems
+
+    sessions = []
+    for mode, corner in sorted(handoff_files):
+        sessions.append(slack_session(work, f"flow_{mode}_{corner}", libraries[corner], args.netlist, args.top,
+                                      spefs[corner], flow_sdcs[mode], True))
+    for (mode, corner), path in sorted(handoff_files.items()):
+        sessions.append(slack_session(work, f"handoff_{mode}_{corner}", libraries[corner], args.netlist, args.top,
+                                      spefs[corner], path, False))
+    for session in sessions:
+        if os.path.exists(session["output"]):
+            os.remove(session["output"])
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for found in pool.map(lambda session: run_session(args.timer, work, session), sessions):
+            problems += found
+
+    def slacks_of(name):
+        path = os.path.join(work, f"{name}.slacks")
+        return read_slacks(path) if os.path.isfile(path) else None
+
+    for (mode, corner) in sorted(handoff_files):
+        flow = slacks_of(f"flow_{mode}_{corner}")
+        handoff = slacks_of(f"handoff_{mode}_{corner}")
+        if flow and handoff:
+            problems += compare_slacks(f"{mode} at {corner}", flow, handoff, args.tolerance)
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views of a block with each other and with its layout.")
     parser.add_argument("--top", required=True)
@@ -362,13 +558,24 @@ def main():
     parser.add_argument("--slow-lib", required=True)
     parser.add_argument("--fast-lib", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--sdc", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[], help="clock port that the models must time against")
-    parser.add_argument("views", nargs="*", help="further views that must exist: GDS, SPEF, reports")
+    parser.add_argument("--sdc", nargs=3, action="append", default=[], metavar=("MODE", "CORNER", "SDC"),
+                        help="hand-off constraints of a mode at a corner")
+    parser.add_argument("--flow-sdc", nargs=2, action="append", default=[], metavar=("MODE", "SDC"),
+                        help="the flow's own constraints of a mode")
+    parser.add_argument("--spef", nargs=2, action="append", default=[], metavar=("CORNER", "SPEF"))
+    parser.add_argument("--liberty", nargs="+", action="append", default=[], metavar="CORNER LIB",
+                        help="a corner and its Liberty files, cells first")
+    parser.add_argument("--timer", default="sta")
+    parser.add_argument("--work", default="handoff_check", help="folder for the timer sessions")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--tolerance", type=float, default=0.003, help="ns between flow and hand-off port slacks")
+    parser.add_argument("views", nargs="*", help="further views that must exist: GDS, reports")
     args = parser.parse_args()
 
     problems = []
-    named = [args.lef, args.slow_lib, args.fast_lib, args.netlist] + args.sdc + args.views
+    sdc_paths = [path for _, _, path in args.sdc]
+    named = [args.lef, args.slow_lib, args.fast_lib, args.netlist] + sdc_paths + [path for _, path in args.spef] + args.views
     for path in named:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             problems.append(f"{path}: missing or empty")
@@ -378,10 +585,10 @@ def main():
     for path in args.views:
         if path.endswith(".gds"):
             check_stream(path)
-        elif path.endswith(".spef"):
-            check_spef(path, args.top)
-    for path in args.sdc:
-        check_sdc(path)
+    for _, path in args.spef:
+        check_spef(path, args.top)
+    for path in sdc_paths:
+        problems += check_sdc(path)
 
     macro = read_lef(args.lef, args.top)
     netlist = read_netlist(args.netlist, args.top)
@@ -471,6 +678,8 @@ def main():
                   f"({first['related']} to {first['pin']}), {max(end['values']):.3f} ns over the whole table "
                   f"({end['related']} to {end['pin']})")
 
+    if args.sdc:
+        problems += check_timing(args, models)
     return problems
 
 

@@ -1,0 +1,2 @@
+/^current_design /a\
+source [file join [file dirname [info script]] sdc.tcl]
