@@ -32,15 +32,11 @@ set_clock_uncertainty -setup 0.36 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # test inputs
-# test_mode is held low by the chip outside test, so the ring clock mux selects clk_ring and
-# the reset synchronizers are not bypassed.
+# The chip holds test_mode and scan_en low outside test, so the ring clock mux selects
+# clk_ring, the reset synchronizers are not bypassed and every flop takes its functional D.
+# Shift and capture are timed in the shift mode.
 set_case_analysis 0 [get_ports test_mode]
-
-# Sign-off holds scan_en low in this mode. The layout flow leaves it free so that the shift
-# paths from each flop to the next scan input get their hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] cbus_common.sdc]
 
@@ -107,10 +103,6 @@ set_input_delay {*}$core_outside -max 6.0 [get_ports scan_in]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in]
 set_output_delay {*}$core_outside -max 6.0 [get_ports scan_out]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out]
-if {![info exists ::env(SIGNOFF_MODE)]} {
-    set_input_delay {*}$core_outside -max 6.0 [get_ports scan_en]
-    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-}
 
 # ring handshake
 # Request and acknowledge cross between clk_ring and clk_core through two-flop synchronizers,

@@ -102,7 +102,7 @@ rst_ring_n      in   1      none              ring reset, active low, asynchrono
 phase_half      out  1      clk_core  6.0 ns  core cycle ends on a rising edge of clk_half
 phase_qtr       out  1      clk_core  6.0 ns  core cycle ends on a rising edge of clk_qtr
 test_mode       in   1      static            1 in shift mode
-scan_en         in   1      static            1 in shift mode
+scan_en         in   1      scan_clk  20 ns   1 shifts, 0 captures, in test mode
 scan_in         in   16     scan_clk  20 ns   scan chain inputs
 scan_out        out  16     scan_clk  20 ns   scan chain outputs
 ==============  ===  =====  ========  ======  ==========================================
@@ -569,10 +569,12 @@ answered with bits 0 and 1 of its status set. A read is reported without bit
 Scan
 ----
 
-In functional mode ``test_mode`` and ``scan_en`` must be 0. In shift mode both
-are 1, ``clk_core`` carries the 25 MHz scan clock, every clock gate is held
-open, the ring domain is clocked from ``clk_core``, and the reset synchronizers
-pass ``rst_core_n`` and ``rst_ring_n`` straight through, so both must be held
-high. All flops shift through 16 chains from ``scan_in[i]`` to
+In functional mode ``test_mode`` and ``scan_en`` must be 0. In test mode
+``test_mode`` is 1, ``clk_core`` carries the 25 MHz scan clock, the ring domain
+is clocked from ``clk_core``, and the reset synchronizers pass ``rst_core_n``
+and ``rst_ring_n`` straight through, so both must be held high. ``scan_en`` at
+1 shifts the chains, with every clock gate held open. ``scan_en`` at 0 is a
+capture cycle, in which every flop takes its functional input on the scan
+clock edge. All flops shift through 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, and the ring-domain flops form a chain of their own. Before
 the chains are stitched, ``scan_in`` is unused and ``scan_out`` is 0.

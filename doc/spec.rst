@@ -704,10 +704,16 @@ command. Each counterexample of the models is a case of the testbench.
 Modes and scan
 --------------
 
-The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
-are 1, every clock gate is open through its SCE pin, the ring domain is
+The modes are ``func`` and ``shift``. In ``func``, ``test_mode`` and
+``scan_en`` are 0. In ``shift``, ``test_mode`` is 1, the ring domain is
 clocked from ``clk_core`` through cbus_clkmux, every cbus_rstsync passes its
-raw reset input, and all flops shift on ``scan_clk`` at 40 ns. There are 16
+raw reset input, and all flops are clocked by ``scan_clk`` at 40 ns. With
+``scan_en`` at 1 the chains shift and every clock gate is open through its SCE
+pin. With ``scan_en`` at 0 each flop captures its functional input, so the
+paths between the ring and the core flops, which are asynchronous crossings in
+``func``, are paths of one clock in a capture cycle. The shift constraints
+leave ``scan_en`` free, so that shift and capture paths are both timed, and
+the layout flow repairs and checks both modes at both corners. There are 16
 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. They are declared in
 the RTL with the outputs tied low until the chains are stitched after
 placement, by location. The ring-domain flops form a chain of their own. The
@@ -881,9 +887,12 @@ divided-domain banks use load enables. Skew must stay under 0.6 ns within each
 domain and between core and divided sinks that capture on a shared edge, and
 the skew report covers every crossing path. The flow's clock report
 (``flow/clock_report.tcl``) measures both on the routed layout with extracted
-parasitics, one corner a session. It pairs every register with each register
-in the fan-in of its data inputs, and ``make signoff`` fails when a latency or
-a pair's skew is over its limit.
+parasitics, one corner a session, in both modes. It pairs every register with
+each register in the fan-in of its data inputs. In ``shift`` every sink is
+clocked by ``scan_clk`` from the ``clk_core`` pin, the ring domain through the
+ring clock mux, and the report adds the capture pairs between the ring and
+the other domains. ``make signoff`` fails when a latency or a pair's skew is
+over its limit in either mode at either corner.
 
 
 Timing budgets
