@@ -22,6 +22,7 @@ BUILD_REAL := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 
 # constraints
 SDC_FUNC := constraints/cbus_func.sdc
+SDC_SHIFT := constraints/cbus_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 SDC_HELPER := /opt/signoff
 

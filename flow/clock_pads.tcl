@@ -3,9 +3,9 @@
 # branches arrive together.
 
 # latest arrival of the clock's rising edge at a pin, through either transition
-proc late_arrival {name} {
+proc late_arrival {name {scene func_slow}} {
   set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
   set latest ""
   foreach {match rise fall} [regexp -all -inline -line {^\(\S+ \^\) r \S+:(\S+) f \S+:(\S+)} $text] {
     foreach late [list $rise $fall] {
@@ -62,7 +62,7 @@ proc sinks_below {net} {
 proc group_latest {group} {
   set latest 0
   foreach pin [dict get $group pins] {
-    set arrival [late_arrival $pin]
+    set arrival [late_arrival $pin [dict get $group scene]]
     if {$arrival ne ""} {
       set latest [expr {max($latest, $arrival)}]
     }
@@ -109,11 +109,20 @@ proc line_depth {tap} {
 
 # groups
 # A direct tap is padded at its input. The gates of a gated tap are padded one by one at their
-# clock inputs, since the trees below them differ. The ring mux's tap is left as it is.
+# clock inputs, since the trees below them differ. The ring mux's tap feeds the ring tree in
+# shift mode alone, so it is padded by the ring flops' shift-mode arrival through the mux and
+# the tree below it, which puts them in step with the core flops that they capture from.
 set groups {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match clock_tap_* $name] || [string match clock_tap_*_ring_* $name]} {
+  if {![string match clock_tap_* $name]} {
+    continue
+  }
+  if {[string match clock_tap_*_ring_* $name]} {
+    set mux [[lindex [lmap iterm [[[output_of $inst] getNet] getITerms] {
+      expr {[$iterm isOutputSignal] ? [continue] : $iterm}}] 0] getInst]
+    lappend groups [dict create name "$name [$mux getName]" input [$inst findITerm A] scene shift_slow \
+      pins [sinks_below [[output_of $mux] getNet]] lines [line_depth $inst] pads {}]
     continue
   }
   set lines [line_depth $inst]
@@ -123,11 +132,11 @@ foreach inst [$block getInsts] {
       if {[$iterm isOutputSignal] || ![string match *dlclkp* [[$gate getMaster] getName]]} {
         continue
       }
-      lappend groups [dict create name "$name [$gate getName]" input [$gate findITerm CLK] \
+      lappend groups [dict create name "$name [$gate getName]" input [$gate findITerm CLK] scene func_slow \
         pins [sinks_below [[$gate findITerm GCLK] getNet]] lines $lines pads {}]
     }
   } else {
-    lappend groups [dict create name $name input [$inst findITerm A] \
+    lappend groups [dict create name $name input [$inst findITerm A] scene func_slow \
       pins [sinks_below [[output_of $inst] getNet]] lines $lines pads {}]
   }
 }

@@ -74,6 +74,36 @@ proc find_one {pattern} {
   return [$::block findInst [lindex $matches 0]]
 }
 
+# bank gates
+# The placer puts a bank gate between its enable logic and its registers, up to 600 um from
+# them, and the tree below it then starts that far away. Each gate moves to the middle of
+# the box of the registers that it clocks.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]
+      || 1 in [lmap pattern $divider_gates {string match $pattern [$inst getName]}]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [iterm_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [free_point $x $y] x y
+  $inst setLocation $x $y
+  incr moved
+}
+puts "clock taps: $moved bank gates moved to the middle of their registers"
+
 # roots
 # clk_core's line starts beside the pin, and the divider gates stay on the port's own net.
 # Each divided clock's line starts at its divider gate.
@@ -106,9 +136,9 @@ foreach {domain source_net root_x root_y} $roots {
     dict lappend buckets "$kind [expr {$x / $region}] [expr {$y / $region}]" $iterm
   }
 
-  # The ring clock mux has a tap of its own, which is never padded. Its clk_core input
-  # serves shift mode alone, where the ring tree follows it, and padding it to the other
-  # taps would put the ring flops a tree's delay behind them.
+  # The ring clock mux has a tap of its own. Its clk_core input serves shift mode alone,
+  # where the ring tree follows it, so the tap is padded by the ring flops' arrival and
+  # not by its own.
 
   # A gated group is split, in order of x, into taps of a few gates each, since its tap
   # drives the gates without a tree.

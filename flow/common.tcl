@@ -21,33 +21,64 @@ proc read_timing {} {
   }
 }
 
-# Both corners in one session, for the stages from the clock tree on. The SRAMs have a typical
-# view only, so the same view serves both corners.
-proc read_corners {} {
-  define_corners slow fast
-  foreach lib $::env(LIB_FILES) {
-    read_liberty -corner slow $lib
+# Both modes at both corners in one session, for the stages from the clock tree on. Each
+# scene takes its corner's cell library. The SRAMs have a typical view only, which serves
+# both corners.
+set modes {func shift}
+set corners {slow fast}
+set scene_modes {}
+
+proc read_corners {{corners {slow fast}}} {
+  set ::corners $corners
+  set ::corner_libraries [dict create slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)]
+  set libraries {}
+  foreach corner $corners {
+    lappend libraries {*}[dict get $::corner_libraries $corner]
   }
-  foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+  foreach lib [lsort -unique $libraries] {
+    read_liberty $lib
   }
+}
+
+# The scenes of a mode exist before its constraints are read, because port delays count from
+# the registers' mean clock arrival in each of them.
+proc read_mode {mode} {
+  set_mode $mode
+  if {$mode ni $::scene_modes} {
+    foreach corner $::corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libraries $corner]
+    }
+    lappend ::scene_modes $mode
+  }
+  read_sdc -mode $mode [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+  set_mode func
 }
 
 # Each corner is extracted with its own rules, the slow one with maximum and the fast one
 # with minimum wire RC, as sign-off extracts them.
 proc extract_corners {name} {
   define_process_corner -ext_model_index 0 X
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     extract_parasitics -ext_model_file [dict get $::rcx_rules $corner]
     write_spef $::results/$name.$corner.spef
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::results/$name.$corner.spef
+  read_parasitics $name
+}
+
+proc read_parasitics {name} {
+  foreach corner $::corners {
+    foreach mode $::scene_modes {
+      read_spef -corner ${mode}_$corner $::results/$name.$corner.spef
+    }
   }
 }
 
 proc setup_timing {} {
-  read_sdc $::env(SDC_FILE)
+  if {[info exists ::corner_libraries]} {
+    read_mode func
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
   source $::rc_script
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_dont_use $::dont_use_cells
@@ -159,14 +190,184 @@ proc size_up_clock_drivers {} {
 }
 
 # Port delays count from the mean clock arrival at the port registers, which exists only
-# once the tree is built, so the constraints are read again then. scan_en is static in both
-# sign-off modes, and left free here only for the hold repair of the shift paths. Its own
-# paths are not timed, since the ring crossing bound would charge them the core tree's latency.
-proc read_constraints_with_tree {} {
+# once the tree is built, so the constraints of both modes are read again then.
+proc read_constraints_with_tree {{modes {func shift}}} {
   set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  set_false_path -from [get_ports $::scan_enable_port]
+  set ::modes $modes
+  foreach mode $modes {
+    read_mode $mode
+  }
+  foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# Worst setup and hold slack and the slew, capacitance and fanout violations of each scene go
+# to the stage's report. A stage stops on any violation that its repair left.
+proc check_modes {stage} {
+  set summary {}
+  set misses {}
+  set ::miss_kinds [dict create]
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set scene ${mode}_$corner
+      set setup [sta::worst_slack -max -scene $scene]
+      set hold [sta::worst_slack -min -scene $scene]
+      set report $::reports/$stage.electrical.$scene.txt
+      report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators > $report
+      set file [open $report]
+      set electrical [regexp -all {VIOLATED} [read $file]]
+      close $file
+      lappend summary [format "%-11s setup %8.3f ns  hold %7.3f ns  electrical %d" $scene $setup $hold $electrical]
+      if {$setup < 0 || $hold < 0 || $electrical > 0} {
+        lappend misses $scene
+      }
+      foreach kind {setup hold electrical} {
+        if {[set $kind] < 0 || ($kind eq "electrical" && $electrical > 0)} {
+          dict set ::miss_kinds $kind 1
+        }
+      }
+      report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded \
+        -digits 3 > $::reports/$stage.setup.$scene.txt
+      report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded \
+        -digits 3 > $::reports/$stage.hold.$scene.txt
+    }
+  }
+  set file [open $::reports/$stage.modes.txt w]
+  puts $file [join $summary \n]
+  close $file
+  puts "$stage: [join $summary "\n$stage: "]"
+  return $misses
+}
+
+# The database is kept under another name for a look at what is left, since make removes
+# the output of a failed stage.
+proc stop_on_misses {stage misses} {
+  if {[llength $misses]} {
+    file copy -force $::results/$stage.odb $::results/$stage.failed.odb
+    error "$stage: violations left in [join $misses {, }] (see $::reports/$stage.modes.txt)"
+  }
+}
+
+# the pins of every net, with their cells' places, to find the nets that a repair changed
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# The router keeps the wires of every net whose pins neither changed nor moved.
+proc clear_changed_wires {before} {
+  set block [ord::get_db_block]
+  set cleared 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr cleared
+  }
+  return $cleared
+}
+
+# detoured nets
+# A net that the router takes far round a crowded macro gap can break the slew limit behind a
+# driver that can grow no further, and repair_design, which judges wires by their estimate,
+# leaves it so. Such a net gets a buffer at the corner of its route farthest from its pins,
+# which splits it about in half. The route is the detailed wire where there is one, and else
+# the global route's guides.
+set detour_count 0
+
+proc route_extent {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    return [list [$wire getLength] [$wire getBBox]]
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    return {}
+  }
+  set length 0
+  set box [[lindex $guides 0] getBox]
+  foreach guide $guides {
+    set rect [$guide getBox]
+    set length [expr {$length + max([$rect dx], [$rect dy])}]
+    $box merge $rect
+  }
+  list $length $box
+}
+proc split_detours {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set split {}
+  foreach {match name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getName] in $split} {
+      continue
+    }
+    set extent [route_extent $net]
+    if {$extent eq ""} {
+      continue
+    }
+    lassign $extent length box
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 50 * $dbu)}]
+    if {$length < $::detour_ratio * $spread} {
+      continue
+    }
+    set center_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set center_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    set x [expr {abs([$box xMin] - $center_x) > abs([$box xMax] - $center_x) ? [$box xMin] : [$box xMax]}]
+    set y [expr {abs([$box yMin] - $center_y) > abs([$box yMax] - $center_y) ? [$box yMin] : [$box yMax]}]
+
+    set name detour_[incr ::detour_count]_[$net getName]
+    while {[$block findInst $name] ne "NULL"} {
+      set name detour_[incr ::detour_count]_[$net getName]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::detour_buffer] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend split [$net getName]
+    puts "detour: [$net getName] takes [expr {$length / $dbu}] um of route for pins [expr {$spread / $dbu}] um apart, split at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+  }
+  return [llength $split]
 }
 
 # Any unconstrained endpoint, unclocked register, loop or broken generated clock stops the flow.

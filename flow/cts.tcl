@@ -99,6 +99,8 @@ estimate_parasitics -placement
 report_placement 8_cts_tree " before repair"
 
 # timing repair
+# Both modes are repaired together at both corners, so that the shift and capture paths of
+# the shift mode get their hold repair alongside the functional paths.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -112,8 +114,7 @@ global_connect
 
 estimate_parasitics -placement
 report_placement 8_cts
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
-  -corner fast > $reports/8_cts.hold.txt
-report_worst_slack -min -digits 3
+set misses [check_modes 8_cts]
 
 write_db $results/8_cts.odb
+stop_on_misses 8_cts $misses

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_corners
-read_db $results/10_route_detail.odb
+read_db $results/11_eco.odb
 setup_timing
 read_constraints_with_tree
 
@@ -22,6 +22,4 @@ drt::check_drc -output_file $reports/cbus_final.drc.rpt
 # timing on extracted wires
 extract_corners cbus_final
 report_placement cbus_final
-report_worst_slack -min -digits 3
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
-  -corner fast > $reports/cbus_final.hold.txt
+check_modes cbus_final

@@ -6,6 +6,7 @@ PNR_DIR ?= build/pnr
 PNR_THREADS ?= $(THREADS)
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(SDC_FUNC)
+PNR_SDC_SHIFT ?= $(SDC_SHIFT)
 PNR_IMAGE ?= runs/cbus_placed.png
 ROUTED_IMAGE ?= runs/cbus_routed.png
 PNR_LOG_DIR = $(PNR_DIR)/logs
@@ -17,9 +18,11 @@ PNR_LIBS_FAST = $(LIB_FAST) $(KIT_SRAM_LIBS)
 PNR_LEFS = $(TECH_LEF) $(CELL_LEF) $(KIT_SRAM_LEFS)
 PNR_VIEWS = $(sort $(PNR_LIBS) $(PNR_LIBS_FAST) $(PNR_LEFS))
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
+# The stages from the clock tree on time both modes.
+PNR_SDCS = $(PNR_SDC) $(PNR_SDC_SHIFT)
 
 PNR_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) RESULTS_DIR=$(PNR_DIR) THREADS=$(PNR_THREADS) \
-          NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) LIB_FILES="$(PNR_LIBS)" LEF_FILES="$(PNR_LEFS)" \
+          NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SDC_SHIFT) LIB_FILES="$(PNR_LIBS)" LEF_FILES="$(PNR_LEFS)" \
           FAST_LIB_FILES="$(PNR_LIBS_FAST)"
 
 # The tree builder's options go to the clock tree stage alone, so that a new skew bound does
@@ -110,7 +113,7 @@ check_floorplan_routed: $(PNR_DIR)/cbus_final.def $(KIT_SRAM_LEFS)
 	python3 scripts/check_floorplan.py --routed --settings flow/settings.tcl --def $< $(PNR_LEFS:%=--lef %)
 
 # scan stitching, clock tree and routing
-.PHONY: scan_stitch check_scan_bad cts route_global route_detail final gds
+.PHONY: scan_stitch check_scan_bad cts route_global route_detail eco final gds
 
 FINAL_BASE = $(PNR_DIR)/cbus_final
 KLAYOUT ?= klayout
@@ -119,10 +122,12 @@ KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds 
 CORNERS := slow fast
 
 scan_stitch: $(PNR_DIR)/7_scan_stitch.odb
-cts: $(PNR_DIR)/8_cts.odb $(CORNERS:%=$(PNR_DIR)/reports/8_cts.clocks.%.txt)
+CLOCK_REPORTS = $(foreach name,clocks clocks_shift,$(foreach corner,$(CORNERS),$(PNR_DIR)/reports/$(1).$(name).$(corner).txt))
+cts: $(PNR_DIR)/8_cts.odb $(call CLOCK_REPORTS,8_cts)
 route_global: $(PNR_DIR)/9_route_global.odb
 route_detail: $(PNR_DIR)/10_route_detail.odb
-final: $(FINAL_BASE).odb $(CORNERS:%=$(PNR_DIR)/reports/cbus_final.clocks.%.txt)
+eco: $(PNR_DIR)/11_eco.odb
+final: $(FINAL_BASE).odb $(call CLOCK_REPORTS,cbus_final)
 gds: $(FINAL_BASE).gds
 
 SCAN_STITCH_OUTPUTS = $(PNR_DIR)/7_scan_stitch.odb $(PNR_DIR)/7_scan_stitch.chains
@@ -135,36 +140,46 @@ check_scan_bad: $(PNR_DIR)/7_scan_stitch.odb
 	@grep -q 'scan chain 2 traced' $(PNR_LOG_DIR)/check_scan_bad.log
 	@echo "the chain trace rejects tests/cases/scan_chain_swapped.tcl"
 
-$(PNR_DIR)/8_cts.odb: flow/cts.tcl flow/clock_taps.tcl flow/clock_pads.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) \
+$(PNR_DIR)/8_cts.odb: flow/cts.tcl flow/clock_taps.tcl flow/clock_pads.tcl $(FLOW_COMMON) $(PNR_SDCS) $(PNR_VIEWS) \
   $(PNR_DIR)/7_scan_stitch.odb $(call stage_command_file,cts)
 	$(call run_stage,cts)
 
-$(PNR_DIR)/9_route_global.odb: flow/route_global.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/8_cts.odb \
+$(PNR_DIR)/9_route_global.odb: flow/route_global.tcl $(FLOW_COMMON) $(PNR_SDCS) $(PNR_VIEWS) $(PNR_DIR)/8_cts.odb \
   $(call stage_command_file,route_global)
 	$(call run_stage,route_global)
 
-$(PNR_DIR)/10_route_detail.odb: flow/route_detail.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/9_route_global.odb \
+ROUTE_DETAIL_OUTPUTS = $(PNR_DIR)/10_route_detail.odb $(CORNERS:%=$(PNR_DIR)/10_route_detail.%.spef)
+$(ROUTE_DETAIL_OUTPUTS) &: flow/route_detail.tcl $(FLOW_COMMON) $(PNR_SDCS) $(PNR_VIEWS) $(PNR_DIR)/9_route_global.odb \
   $(call stage_command_file,route_detail)
-	$(call run_stage,route_detail)
+	$(call run_stage,route_detail,$(ROUTE_DETAIL_OUTPUTS))
 	@test -f $(PNR_DIR)/reports/10_route_detail.drc.rpt && test ! -s $(PNR_DIR)/reports/10_route_detail.drc.rpt \
 	  || { echo "route_detail: violations left, see $(PNR_DIR)/reports/10_route_detail.drc.rpt"; exit 1; }
 
+# post-route repair
+# The stage copies a database that has no violation in either mode at either corner, and
+# otherwise repairs it and routes the changed nets again.
+ECO_OUTPUTS = $(PNR_DIR)/11_eco.odb $(CORNERS:%=$(PNR_DIR)/11_eco.%.spef)
+$(ECO_OUTPUTS) &: flow/eco.tcl $(FLOW_COMMON) $(PNR_SDCS) $(PNR_VIEWS) $(ROUTE_DETAIL_OUTPUTS) $(call stage_command_file,eco)
+	$(call run_stage,eco,$(ECO_OUTPUTS))
+	@test ! -s $(PNR_DIR)/reports/11_eco.drc.rpt \
+	  || { echo "eco: violations left, see $(PNR_DIR)/reports/11_eco.drc.rpt"; exit 1; }
+
 FINAL_OUTPUTS = $(FINAL_BASE).odb $(FINAL_BASE).def $(FINAL_BASE).v $(FINAL_BASE).slow.spef $(FINAL_BASE).fast.spef
-$(FINAL_OUTPUTS) &: flow/final.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/10_route_detail.odb \
+$(FINAL_OUTPUTS) &: flow/final.tcl $(FLOW_COMMON) $(PNR_SDCS) $(PNR_VIEWS) $(PNR_DIR)/11_eco.odb \
   $(PNR_DIR)/7_scan_stitch.chains $(call stage_command_file,final)
 	$(call run_stage,final,$(FINAL_OUTPUTS))
 
-# Clock latency and skew, one corner a session.
+# Clock latency and skew of both modes, one corner a session.
 CLOCK_REPORT_COMMAND = for corner in $(CORNERS); do \
   CORNER=$$corner STAGE=$* $(PNR_ENV) $(ROUTER) -exit flow/clock_report.tcl > $(PNR_LOG_DIR)/clock_report_$*_$$corner.log 2>&1 \
   || { tail -n 30 $(PNR_LOG_DIR)/clock_report_$*_$$corner.log; exit 1; }; done
 
-$(PNR_DIR)/reports/%.clocks.slow.txt $(PNR_DIR)/reports/%.clocks.fast.txt: flow/clock_report.tcl $(FLOW_COMMON) $(PNR_SDC) \
+$(call CLOCK_REPORTS,%): flow/clock_report.tcl $(FLOW_COMMON) $(PNR_SDCS) \
   $(PNR_VIEWS) $(PNR_DIR)/%.odb $(call command_file,clock_report,$(CLOCK_REPORT_COMMAND))
-	$(call run_stamped,$*.clocks,$(CORNERS:%=$(PNR_DIR)/reports/$*.clocks.%.txt),$(CLOCK_REPORT_COMMAND))
+	$(call run_stamped,$*.clocks,$(call CLOCK_REPORTS,$*),$(CLOCK_REPORT_COMMAND))
 
 # the final reports also read the extracted parasitics
-$(CORNERS:%=$(PNR_DIR)/reports/cbus_final.clocks.%.txt): $(CORNERS:%=$(FINAL_BASE).%.spef)
+$(call CLOCK_REPORTS,cbus_final): $(CORNERS:%=$(FINAL_BASE).%.spef)
 
 GDS_COMMAND = $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(FINAL_BASE).def -rd out_file=$(FINAL_BASE).gds \
   -rd tech_file=$(LAYOUT_TECH) -rd lef_files="$(PNR_LEFS)" -rd gds_files="$(KIT_GDS)" > $(PNR_LOG_DIR)/gds.log 2>&1 \
@@ -177,14 +192,16 @@ $(FINAL_BASE).gds: flow/gds.py $(FINAL_BASE).def $(PNR_LEFS) $(LAYOUT_TECH) $(KI
 .PHONY: check_clocks check_clocks_bad
 CLOCK_LIMITS = --insertion-limit 3.5 --skew-limit 0.6
 
-check_clocks: $(CORNERS:%=$(PNR_DIR)/reports/cbus_final.clocks.%.txt)
+check_clocks: $(call CLOCK_REPORTS,cbus_final)
 	python3 scripts/check_clocks.py $(CLOCK_LIMITS) $^
 
 check_clocks_bad:
 	@! python3 scripts/check_clocks.py $(CLOCK_LIMITS) tests/cases/clocks_over_limit.txt > $(PNR_DIR)/check_clocks_bad.log 2>&1
 	@grep -q 'clk_core reaches .* over 3.5 ns' $(PNR_DIR)/check_clocks_bad.log
 	@grep -q 'skew -0.652 ns .* over 0.6 ns' $(PNR_DIR)/check_clocks_bad.log
-	@echo "check_clocks rejects tests/cases/clocks_over_limit.txt"
+	@! python3 scripts/check_clocks.py $(CLOCK_LIMITS) tests/cases/clocks_shift_over_limit.txt > $(PNR_DIR)/check_clocks_shift_bad.log 2>&1
+	@grep -q 'skew 0.712 ns from clk_ring to clk_core .* over 0.6 ns' $(PNR_DIR)/check_clocks_shift_bad.log
+	@echo "check_clocks rejects tests/cases/clocks_over_limit.txt and tests/cases/clocks_shift_over_limit.txt"
 
 # routed picture
 ROUTED_PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_FILE=$(FINAL_BASE).def \
@@ -193,3 +210,24 @@ ROUTED_PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_F
 
 $(ROUTED_IMAGE): flow/picture.tcl $(PNR_LEFS) $(FINAL_BASE).def $(call command_file,picture_routed,$(ROUTED_PICTURE_COMMAND))
 	$(call run_stamped,picture_routed,$@,$(ROUTED_PICTURE_COMMAND))
+
+# planted fault
+# The repair stage is run once on a copy of the routed database with a driver sized down. It
+# must find the violations, leave none, and keep the clock limits.
+.PHONY: eco_planted
+ECO_PLANTED_DIR = $(BUILD)/eco_planted
+
+ECO_PLANTED_COPIES = $(ROUTE_DETAIL_OUTPUTS:$(PNR_DIR)/%=$(ECO_PLANTED_DIR)/%)
+ECO_PLANTED_REPORTS = $(foreach name,clocks clocks_shift,$(foreach corner,$(CORNERS),$(ECO_PLANTED_DIR)/reports/11_eco.$(name).$(corner).txt))
+
+eco_planted: $(ROUTE_DETAIL_OUTPUTS)
+	@mkdir -p $(ECO_PLANTED_DIR)/logs
+	cp $(ROUTE_DETAIL_OUTPUTS) $(ECO_PLANTED_DIR)/
+	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PLANTED_DIR) $(ECO_PLANTED_COPIES:%=-o %) \
+	  eco_env='ECO_PLANT=tests/cases/eco_driver_down.tcl' $(ECO_PLANTED_DIR)/11_eco.odb
+	grep -q 'planted fault: .* sized down to buf_1' $(ECO_PLANTED_DIR)/logs/eco.log
+	! grep -q 'eco: no violation' $(ECO_PLANTED_DIR)/logs/eco.log
+	grep -E '^11_eco_before: ' $(ECO_PLANTED_DIR)/logs/eco.log
+	grep -E '^11_eco: ' $(ECO_PLANTED_DIR)/logs/eco.log
+	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PLANTED_DIR) $(ECO_PLANTED_REPORTS)
+	python3 scripts/check_clocks.py $(CLOCK_LIMITS) $(ECO_PLANTED_REPORTS)

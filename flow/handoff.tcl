@@ -36,18 +36,15 @@ if {$::env(VIEW) eq "abstract"} {
   # One corner a session, because with both loaded the fast model takes the slow corner's
   # clock latency.
   set corner $::env(CORNER)
-  set libraries [dict get [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
-  foreach lib $libraries {
-    read_liberty $lib
-  }
+  read_corners $corner
   read_db $results/cbus_final.odb
-  read_constraints_with_tree
-  read_spef $results/cbus_final.$corner.spef
+  read_constraints_with_tree func
+  read_parasitics cbus_final
 
   # Drivers without a load (unused SRAM outputs, tie cells and a few buffers) count as
   # unannotated, so the figure is reported and not held to zero.
   report_parasitic_annotation
 
   # The arcs carry the derates of the functional constraints, as sign-off times the block.
-  write_timing_model -library_name cbus_$corner -cell_name cbus $handoff/cbus_$corner.lib
+  write_timing_model -scene func_$corner -library_name cbus_$corner -cell_name cbus $handoff/cbus_$corner.lib
 }

@@ -120,6 +120,7 @@ set clock_pad_tolerance 0.06
 set clock_pad_passes 3
 
 # global route
+set route_global_rounds 6
 set antenna_iterations 5
 set antenna_ratio_margin 30
 
@@ -130,8 +131,13 @@ set rcx_rules [dict create \
 set route_slew_margin 20
 set route_cap_margin 10
 set route_repair_rounds 5
-set detour_ratio 4
+set detour_ratio 3
 set detour_buffer sky130_fd_sc_hd__buf_8
+
+# post-route repair
+set eco_rounds 3
+set eco_setup_margin 0.0
+set eco_hold_margin 0.02
 
 # fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -4,12 +4,13 @@ import re
 import sys
 
 CLOCKS = ("clk_core", "clk_half", "clk_qtr", "clk_ring")
-SKEW_PAIRS = 10
+# shift mode adds the capture pairs between the ring and the other domains
+SKEW_PAIRS = {"func": 10, "shift": 16}
 
 LATENCY = re.compile(r"^(clk_\w+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([\d.]+)\s+(\S+)$")
 SKEW = re.compile(r"^(clk_\w+)\s+(clk_\w+)\s+(\d+)\s+(-?[\d.]+)\s+([\d.]+)(?:\s+(.*))?$")
 HEADINGS = (
-    re.compile(r"^\S+, (slow|fast) corner: clock latency"),
+    re.compile(r"^\S+, (func|shift) mode, (slow|fast) corner: clock latency"),
     re.compile(r"^clock\s+sinks\s+min early"),
     re.compile(r"^worst skew on register pairs"),
     re.compile(r"^from\s+to\s+pairs\s+skew"),
@@ -26,8 +27,10 @@ def check(path, insertion_limit, skew_limit):
     skews = []
     with open(path) as report:
         lines = [line.rstrip("\n") for line in report]
-    if not lines or not HEADINGS[0].match(lines[0]):
+    heading = HEADINGS[0].match(lines[0]) if lines else None
+    if not heading:
         raise Unreadable(f"{path}: no clock report heading")
+    mode, corner = heading.groups()
     for number, line in enumerate(lines, 1):
         text = line.strip()
         if not text or any(heading.match(text) for heading in HEADINGS):
@@ -47,8 +50,8 @@ def check(path, insertion_limit, skew_limit):
     missing = [clock for clock in CLOCKS if clock not in latencies]
     if missing:
         raise Unreadable(f"{path}: no latency for {', '.join(missing)}")
-    if len(skews) != SKEW_PAIRS:
-        raise Unreadable(f"{path}: {len(skews)} skew rows, not {SKEW_PAIRS}")
+    if len(skews) != SKEW_PAIRS[mode]:
+        raise Unreadable(f"{path}: {len(skews)} skew rows, not {SKEW_PAIRS[mode]}")
 
     for clock in CLOCKS:
         sinks, late, sink = latencies[clock]
@@ -61,7 +64,8 @@ def check(path, insertion_limit, skew_limit):
             errors.append(f"{path}: skew {skew:.3f} ns from {source} to {target} ({worst}), over {skew_limit} ns")
     worst_late = max(late for _, late, _ in latencies.values())
     worst_skew = max(abs(row[3]) for row in skews)
-    return errors, f"{path}: latest sink {worst_late:.3f} ns, worst skew {worst_skew:.3f} ns"
+    return errors, (f"{path}: {mode} mode, {corner} corner, latest sink {worst_late:.3f} ns "
+                    f"(margin {insertion_limit - worst_late:.3f} ns), worst skew {worst_skew:.3f} ns")
 
 
 def main():
