@@ -477,11 +477,19 @@ def slack_text(value):
 def compare_slacks(label, flow, handoff, tolerance):
     problems = []
     groups = {}
+    held = []
     for name in sorted(flow):
         if name not in handoff:
             problems.append(f"{label}: port {name} is missing from the hand-off session")
             continue
         direction = flow[name][0]
+        # The timer gives a port under case analysis a slack of exactly zero both ways, which is
+        # left out of the worst slack of its group.
+        if flow[name][1:] == (0.0, 0.0):
+            held.append(name)
+            if handoff[name][1:] != (0.0, 0.0):
+                problems.append(f"{label}: {name} is held by case analysis under the flow's constraints only")
+            continue
         group = groups.setdefault((port_group(name), direction), {"ports": 0, "worst": 0.0, "flow": [None, None], "handoff": [None, None]})
         group["ports"] += 1
         for index, check in ((1, "setup"), (2, "hold")):
@@ -505,6 +513,8 @@ def compare_slacks(label, flow, handoff, tolerance):
         print(f"  {group:<8} {direction[:3]:<6} {entry['ports']:>5} {slack_text(entry['flow'][0]):>11} "
               f"{slack_text(entry['handoff'][0]):>9} {slack_text(entry['flow'][1]):>10} {slack_text(entry['handoff'][1]):>9} "
               f"{entry['worst']:>9.4f}")
+    if held:
+        print(f"  held by case analysis in both: {' '.join(held)}")
     return problems
 
 
