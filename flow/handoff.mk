@@ -57,19 +57,23 @@ check_handoff = python3 scripts/check_handoff.py --top $(TOP) --def $(FINAL_BASE
 
 # timing check
 # Each hand-off SDC is timed in a fresh session of the timer against the flow's own constraints
-# of its mode.
+# of its mode, and the models time two coprocessor ports of each divided clock as the chip would.
 TIMER ?= sta
 HANDOFF_JOBS ?= 4
 HANDOFF_TIMING = --timer $(TIMER) --jobs $(HANDOFF_JOBS) \
   $(foreach mode,$(HANDOFF_MODES),--flow-sdc $(mode) constraints/cbus_$(mode).sdc) \
   --liberty slow $(LIB_SLOW) $(KIT_SRAM_LIBS) --liberty fast $(LIB_FAST) $(KIT_SRAM_LIBS)
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),--sdc $(mode) $(corner) $(HANDOFF_DIR)/cbus_$(mode)_$(corner).sdc))
+HANDOFF_DIVIDED = --divided 'qdr0_*' --divided 'qdr1_*' --divided 'dram_*' --divided 'hash_*' \
+  --model-port qdr0_push_valid --model-port qdr0_cmd_valid --model-port hash_push_valid --model-port hash_cmd_valid
+
 handoff: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py
 	$(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) \
-	  $(HANDOFF_TIMING) $(handoff_sdcs) --work $(HANDOFF_DIR)/check
+	  $(HANDOFF_TIMING) $(handoff_sdcs) $(HANDOFF_DIVIDED) --work $(HANDOFF_DIR)/check
 
 # The check must refuse a LEF with one pin renamed, the two models given the wrong way round, an
-# SDC that sources a helper beside it, and an SDC without the delay of one port.
+# SDC that sources a helper beside it, an SDC without the delay of one port, and a model that
+# times a coprocessor port against the half-rate clock.
 HANDOFF_BAD_DIR = $(BUILD)/handoff_bad
 
 handoff_bad: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py
@@ -92,5 +96,12 @@ handoff_bad: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py
 	! $(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) $(HANDOFF_TIMING) \
 	  --sdc func slow $(HANDOFF_BAD_DIR)/cbus_func_slow_dropped.sdc --work $(HANDOFF_BAD_DIR)/dropped > $(HANDOFF_BAD_DIR)/dropped.log 2>&1
 	grep -q 'hash_push_valid setup slack .* ns under the flow.s constraints, none under the hand-off file' $(HANDOFF_BAD_DIR)/dropped.log
+	sed -f tests/cases/handoff_model_half_clock.sed $(HANDOFF_DIR)/cbus_slow.lib > $(HANDOFF_BAD_DIR)/cbus_slow.lib
+	grep -q 'related_pin : "clk_half"' $(HANDOFF_BAD_DIR)/cbus_slow.lib
+	! $(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_BAD_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) $(HANDOFF_TIMING) \
+	  --sdc func slow $(HANDOFF_DIR)/cbus_func_slow.sdc $(HANDOFF_DIVIDED) --work $(HANDOFF_BAD_DIR)/half_clock \
+	  > $(HANDOFF_BAD_DIR)/half_clock.log 2>&1
+	grep -q 'slow model: qdr0_push_valid has a setup_rising arc against clk_half, not clk_core' $(HANDOFF_BAD_DIR)/half_clock.log
+	grep -q 'slow: qdr0_push_valid setup slack .* ns in the block, none against the model' $(HANDOFF_BAD_DIR)/half_clock.log
 	@echo "check_handoff rejects tests/cases/handoff_pin_renamed.sed, swapped corner models," \
-	  "tests/cases/handoff_sdc_helper.sed and tests/cases/handoff_sdc_port_dropped.sed"
+	  "tests/cases/handoff_sdc_helper.sed, tests/cases/handoff_sdc_port_dropped.sed and tests/cases/handoff_model_half_clock.sed"

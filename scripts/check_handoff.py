@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import fnmatch
 import os
 import re
 import subprocess
@@ -392,6 +393,44 @@ def check_sdc(path):
     return problems
 
 
+def port_matches(pattern, port):
+    if pattern.endswith("[*]"):
+        return port.startswith(pattern[:-2])
+    return pattern == port
+
+
+# What the chip needs to time a port against the model: the clock period and uncertainty, the
+# budget of each port with the clock arrival at its reference register, and drivers and loads.
+def read_handoff_sdc(path):
+    lines, commands = sdc_commands(path)
+    text = "\n".join(lines)
+    found = {"clocks": {}, "generated": {}, "uncertainty": {}, "delays": [], "drivers": [], "loads": [],
+             "derates": {}, "arrivals": {}}
+    for match in re.finditer(r"^#\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\S+)$", text, re.M):
+        clock, early, late, pin = match.groups()
+        found["arrivals"][clock] = {"min": float(early), "max": float(late), "pin": pin}
+    for _, line in commands:
+        if match := re.match(r"create_clock -name (\S+) -period ([0-9.]+) ", line):
+            found["clocks"][match.group(1)] = float(match.group(2))
+        elif match := re.match(r"create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{(\S+)\}\] -edges \{(\d+) (\d+) (\d+)\}", line):
+            name, master, first, _, third = match.groups()
+            found["generated"][name] = (master, (int(third) - int(first)) // 2)
+        elif match := re.match(r"set_clock_uncertainty -(setup|hold) ([0-9.]+) (\S+)$", line):
+            found["uncertainty"][(match.group(3), match.group(1))] = float(match.group(2))
+        elif match := re.match(r"set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) "
+                               r"-add_delay -reference_pin \[get_pins \{([^}]+)\}\] \[get_ports \{([^}]+)\}\]$", line):
+            direction, delay, clock, side, pin, ports = match.groups()
+            found["delays"].append({"direction": direction, "delay": float(delay), "clock": clock, "side": side,
+                                    "pin": pin, "ports": ports.split()})
+        elif match := re.match(r"set_driving_cell -lib_cell (\S+) .*\[get_ports \{([^}]+)\}\]$", line):
+            found["drivers"].append((match.group(1), match.group(2).split()))
+        elif match := re.match(r"set_load -pin_load ([0-9.]+) \[get_ports \{([^}]+)\}\]$", line):
+            found["loads"].append((float(match.group(1)), match.group(2).split()))
+        elif match := re.match(r"set_timing_derate -(early|late) ([0-9.]+)$", line):
+            found["derates"][match.group(1)] = float(match.group(2))
+    return found
+
+
 def compare_pins(reference_name, reference, other_name, other):
     problems = []
     only_reference = sorted(set(reference) - set(other))
@@ -414,7 +453,7 @@ def tcl_words(items):
     return " ".join("{" + item + "}" for item in items)
 
 
-def slack_session(work, name, libraries, netlist, top, spef, sdc, tree):
+def slack_session(work, name, libraries, netlist, top, spef, sdc, tree, traced):
     output = os.path.join(work, f"{name}.slacks")
     lines = [f"foreach lib {{{tcl_words(libraries)}}} {{ read_liberty $lib }}",
              f"read_verilog {{{netlist}}}",
@@ -430,6 +469,12 @@ def slack_session(work, name, libraries, netlist, top, spef, sdc, tree):
               "[get_property $port slack_max] [get_property $port slack_min]\"",
               "}",
               "close $file"]
+    for port, direction in traced:
+        ends = "-from" if direction == "input" else "-to"
+        for side in ("max", "min"):
+            path = os.path.join(work, f"{name}.{port}.{side}.path")
+            lines.append(f"report_checks {ends} [get_ports {{{port}}}] -path_delay {side} "
+                         f"-format full_clock_expanded -digits 4 > {{{path}}}")
     return {"name": name, "script": lines, "output": output}
 
 
@@ -461,6 +506,16 @@ def read_slacks(path):
             slacks[name] = (direction, *[None if value == "INF" or abs(float(value)) > 1e20 else float(value)
                                          for value in (setup, hold)])
     return slacks
+
+
+def read_path(path):
+    with open(path) as file:
+        text = file.read()
+    slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", text, re.M)
+    credit = re.search(r"^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism", text, re.M)
+    if not slack:
+        return None, 0.0
+    return float(slack.group(1)), abs(float(credit.group(1))) if credit else 0.0
 
 
 def port_group(name):
@@ -518,6 +573,120 @@ def compare_slacks(label, flow, handoff, tolerance):
     return problems
 
 
+# model of the divided clocks
+# Every arc of a coprocessor port must refer to the core clock pin, the only clock of those
+# domains that the chip sees.
+def check_divided_arcs(corner, model, patterns, core_clock, clocks):
+    problems = []
+    clock_pins = sorted(name for name, (_, group) in model["pins"].items() if group.attributes.get("clock") == "true")
+    if clock_pins != sorted(clocks):
+        problems.append(f"{corner} model: clock pins {' '.join(clock_pins)}, expected {' '.join(sorted(clocks))}")
+    ports = [name for name in model["pins"] if any(fnmatch.fnmatchcase(name.split("[")[0], pattern) for pattern in patterns)]
+    if not ports:
+        problems.append(f"{corner} model: no pin matches {' '.join(patterns)}")
+    kinds = {}
+    for name in ports:
+        direction, _ = model["pins"][name]
+        arcs = [arc for arc in model["arcs"] if arc["pin"] == name]
+        for arc in arcs:
+            if arc["related"] != core_clock:
+                problems.append(f"{corner} model: {name} has a {arc['type']} arc against {arc['related'] or 'no pin'}, not {core_clock}")
+        types = {arc["type"] for arc in arcs}
+        needed = {"setup_rising", "hold_rising"} if direction == "input" else {"rising_edge"}
+        if not needed <= types:
+            problems.append(f"{corner} model: {name} lacks {' '.join(sorted(needed - types))} against {core_clock}")
+        for kind in types:
+            kinds[kind] = kinds.get(kind, 0) + 1
+    print(f"{corner} model: {len(ports)} coprocessor pins, arcs against {core_clock} only "
+          f"({', '.join(f'{kind} on {count}' for kind, count in sorted(kinds.items()))})" if not problems else
+          f"{corner} model: {len(problems)} problems with the coprocessor pins")
+    return problems
+
+
+def find_delays(handoff, port):
+    return {(entry["side"]): entry for entry in handoff["delays"] if any(port_matches(pattern, port) for pattern in entry["ports"])}
+
+
+# The chip sees clk_core alone. A small top instantiates the model and times each port as the
+# chip would, against clk_core with the multicycle that the divided clock gives. Its delays are
+# the budgets of the hand-off file moved by the clock arrival at the reference register that the
+# file states, later for an input and earlier for an output.
+def model_session(work, corner, cell_libraries, model_path, top, handoff, ports, directions):
+    name = f"model_{corner}"
+    output = os.path.join(work, f"{name}.slacks")
+    verilog = os.path.join(work, f"{name}.v")
+    problems = []
+    setup = {}
+    for port in ports:
+        delays = find_delays(handoff, port)
+        if set(delays) != {"min", "max"} or delays["min"]["clock"] != delays["max"]["clock"]:
+            problems.append(f"{corner}: no -min and -max delay of one clock for {port} in the hand-off file")
+            continue
+        clock = delays["max"]["clock"]
+        if clock not in handoff["generated"] or clock not in handoff["arrivals"]:
+            problems.append(f"{corner}: {port} is timed on {clock}, which is no divided clock with a stated arrival")
+            continue
+        master, ratio = handoff["generated"][clock]
+        setup[port] = (clock, master, ratio, delays)
+    if problems:
+        return problems, None
+    masters = {master for _, master, _, _ in setup.values()}
+    if len(masters) != 1:
+        return [f"{corner}: the ports divide more than one clock ({' '.join(sorted(masters))})"], None
+    master = masters.pop()
+    uncertainties = {(check, handoff["uncertainty"][(clock, check)]) for clock, _, _, _ in setup.values() for check in ("setup", "hold")}
+    if len(uncertainties) != 2:
+        return [f"{corner}: the divided clocks of the ports differ in uncertainty"], None
+
+    with open(verilog, "w") as file:
+        names = [master] + ports
+        file.write(f"module chip_top ({', '.join(names)});\n")
+        file.write(f"  input {master};\n")
+        for port in ports:
+            file.write(f"  {directions[port]} {port};\n")
+        file.write(f"  {top} u_{top} ({', '.join(f'.{port}({port})' for port in names)});\n")
+        file.write("endmodule\n")
+
+    lines = [f"foreach lib {{{tcl_words(cell_libraries + [model_path])}}} {{ read_liberty $lib }}",
+             f"read_verilog {{{verilog}}}",
+             "link_design chip_top",
+             f"create_clock -name {master} -period {handoff['clocks'][master]} [get_ports {master}]",
+             f"set_propagated_clock [get_clocks {master}]"]
+    for cell, names in handoff["drivers"]:
+        if any(port_matches(pattern, master) for pattern in names):
+            lines.append(f"set_driving_cell -lib_cell {cell} [get_ports {master}]")
+    for check, value in sorted(uncertainties):
+        lines.append(f"set_clock_uncertainty -{check} {value} [get_clocks {master}]")
+    # The model's delay arcs are written without the block's derates, and its setup and hold
+    # arcs with them, so the chip derates the model as it does any cell.
+    for side, value in handoff["derates"].items():
+        lines.append(f"set_timing_derate -{side} {value}")
+    for port, (clock, _, ratio, delays) in setup.items():
+        command = "set_input_delay" if directions[port] == "input" else "set_output_delay"
+        ends = "-from" if directions[port] == "input" else "-to"
+        for side in ("max", "min"):
+            arrival = handoff["arrivals"][clock][side]
+            value = delays[side]["delay"] + arrival if directions[port] == "input" else delays[side]["delay"] - arrival
+            lines.append(f"{command} -clock {master} -{side} {value:.4f} [get_ports {port}]")
+        lines.append(f"set_multicycle_path -setup {ratio} {ends} [get_ports {port}]")
+        lines.append(f"set_multicycle_path -hold {ratio - 1} {ends} [get_ports {port}]")
+        if directions[port] == "input":
+            for cell, names in handoff["drivers"]:
+                if any(port_matches(pattern, port) for pattern in names):
+                    lines.append(f"set_driving_cell -lib_cell {cell} [get_ports {port}]")
+        else:
+            for load, names in handoff["loads"]:
+                if any(port_matches(pattern, port) for pattern in names):
+                    lines.append(f"set_load {load} [get_ports {port}]")
+    lines += [f"set file [open {{{output}}} w]",
+              "foreach port [get_ports *] {",
+              "  puts $file \"[get_full_name $port] [get_property $port direction] "
+              "[get_property $port slack_max] [get_property $port slack_min]\"",
+              "}",
+              "close $file"]
+    return [], {"name": name, "script": lines, "output": output, "ratios": {port: entry[2] for port, entry in setup.items()}}
+
+
 def check_timing(args, models):
     problems = []
     work = args.work
@@ -527,7 +696,23 @@ def check_timing(args, models):
     libraries = {entry[0]: entry[1:] for entry in args.liberty}
     handoff_files = {(mode, corner): path for mode, corner, path in args.sdc}
 
-    for mode, corner in sorted(handoff_files):
+    # the chip's port delays come from the functional hand-off file of each corner
+    model_corners = [corner for corner in models if args.model_port and ("func", corner) in handoff_files]
+    if args.model_port and not model_corners:
+        problems.append("no functional hand-off file to take the chip's port delays from")
+    traced = {}
+    directions = {}
+    if model_corners:
+        directions = {port: models[model_corners[0]]["pins"].get(port, (None, None))[0] for port in args.model_port}
+        for port, direction in directions.items():
+            if direction not in ("input", "output") or "[" in port:
+                problems.append(f"model port {port} is no scalar input or output of the model")
+        traced = {("func", corner): [(port, directions[port]) for port in args.model_port] for corner in model_corners}
+    if problems:
+        return problems
+
+    needed = set(handoff_files) | set(traced)
+    for mode, corner in sorted(needed):
         for what, table, key in (("flow constraints", flow_sdcs, mode), ("SPEF", spefs, corner), ("Liberty files", libraries, corner)):
             if key not in table:
                 problems.append(f"{mode} at {corner}: no {what} given, so the ports cannot be timed")
@@ -535,12 +720,21 @@ def check_timing(args, models):
         return problems
 
     sessions = []
-    for mode, corner in sorted(handoff_files):
+    for mode, corner in sorted(needed):
         sessions.append(slack_session(work, f"flow_{mode}_{corner}", libraries[corner], args.netlist, args.top,
-                                      spefs[corner], flow_sdcs[mode], True))
+                                      spefs[corner], flow_sdcs[mode], True, traced.get((mode, corner), [])))
     for (mode, corner), path in sorted(handoff_files.items()):
         sessions.append(slack_session(work, f"handoff_{mode}_{corner}", libraries[corner], args.netlist, args.top,
-                                      spefs[corner], path, False))
+                                      spefs[corner], path, False, []))
+    model_runs = {}
+    for corner in model_corners:
+        handoff = read_handoff_sdc(handoff_files[("func", corner)])
+        found, session = model_session(work, corner, libraries[corner][:1], models[corner]["path"], args.top, handoff,
+                                       args.model_port, directions)
+        problems += found
+        if session:
+            sessions.append(session)
+            model_runs[corner] = session
     for session in sessions:
         if os.path.exists(session["output"]):
             os.remove(session["output"])
@@ -557,6 +751,35 @@ def check_timing(args, models):
         handoff = slacks_of(f"handoff_{mode}_{corner}")
         if flow and handoff:
             problems += compare_slacks(f"{mode} at {corner}", flow, handoff, args.tolerance)
+
+    # The block's own timing counts a port delay from its reference register. An input is
+    # launched on that register's clock path and captured on a path that shares the clock port and
+    # the divider gate with it, and the timer takes the pessimism of that common part back. The
+    # chip's path to the model shares nothing inside the block, so an input is compared with the
+    # block's slack less that credit. On an output the credit only turns the common part of the
+    # reference arrival from early to late, which the chip's late arrival already is.
+    model_runs = {corner: session for corner, session in model_runs.items()
+                  if slacks_of(session["name"]) is not None and slacks_of(f"flow_func_{corner}") is not None}
+    if model_runs:
+        print("model against the block, slack in ns (credit: pessimism of the common clock path taken back inside the block)")
+        print(f"  {'corner':<6} {'port':<16} {'check':<6} {'block':>9} {'credit':>7} {'model':>9} {'diff':>8}")
+    for corner, session in model_runs.items():
+        slacks = slacks_of(session["name"])
+        for port in args.model_port:
+            for index, side, check in ((1, "max", "setup"), (2, "min", "hold")):
+                block, credit = read_path(os.path.join(work, f"flow_func_{corner}.{port}.{side}.path"))
+                model = slacks.get(port, (None, None, None))[index]
+                if block is None or model is None:
+                    problems.append(f"{corner}: {port} {check} slack {slack_text(block)} ns in the block, {slack_text(model)} against the model")
+                    continue
+                if directions[port] == "output":
+                    credit = 0.0
+                difference = model - (block - credit)
+                shown = "-" if directions[port] == "output" else f"{credit:.4f}"
+                print(f"  {corner:<6} {port:<16} {check:<6} {block:>9.4f} {shown:>7} {model:>9.4f} {difference:>+8.4f}")
+                if abs(difference) > args.model_tolerance:
+                    problems.append(f"{corner}: {port} {check} slack {model:.4f} ns against the model, {block:.4f} in the block "
+                                    f"less {credit:.4f} of credit (multicycle {session['ratios'][port]})")
     return problems
 
 
@@ -568,7 +791,7 @@ def main():
     parser.add_argument("--slow-lib", required=True)
     parser.add_argument("--fast-lib", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--clock", action="append", default=[], help="clock port that the models must time against")
+    parser.add_argument("--clock", action="append", default=[], help="clock port of the models, the core clock of the divided domains first")
     parser.add_argument("--sdc", nargs=3, action="append", default=[], metavar=("MODE", "CORNER", "SDC"),
                         help="hand-off constraints of a mode at a corner")
     parser.add_argument("--flow-sdc", nargs=2, action="append", default=[], metavar=("MODE", "SDC"),
@@ -576,10 +799,13 @@ def main():
     parser.add_argument("--spef", nargs=2, action="append", default=[], metavar=("CORNER", "SPEF"))
     parser.add_argument("--liberty", nargs="+", action="append", default=[], metavar="CORNER LIB",
                         help="a corner and its Liberty files, cells first")
+    parser.add_argument("--divided", action="append", default=[], help="pin pattern of a divided clock domain")
+    parser.add_argument("--model-port", action="append", default=[], help="divided-clock port timed against the models")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--work", default="handoff_check", help="folder for the timer sessions")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--tolerance", type=float, default=0.003, help="ns between flow and hand-off port slacks")
+    parser.add_argument("--model-tolerance", type=float, default=0.010, help="ns between model and block port slacks")
     parser.add_argument("views", nargs="*", help="further views that must exist: GDS, reports")
     args = parser.parse_args()
 
@@ -607,7 +833,7 @@ def main():
         library = read_liberty(path)
         cell = liberty_cell(library, args.top, path)
         pins, supplies = liberty_pins(library, cell, path)
-        models[corner] = {"pins": pins, "supplies": supplies, "arcs": liberty_arcs(pins)}
+        models[corner] = {"pins": pins, "supplies": supplies, "arcs": liberty_arcs(pins), "path": path}
 
     # pins and directions
     problems += compare_pins("LEF", macro["pins"], "netlist", netlist)
@@ -688,7 +914,11 @@ def main():
                   f"({first['related']} to {first['pin']}), {max(end['values']):.3f} ns over the whole table "
                   f"({end['related']} to {end['pin']})")
 
-    if args.sdc:
+    if args.divided:
+        for corner, model in models.items():
+            problems += check_divided_arcs(corner, model, args.divided, args.clock[0], args.clock)
+
+    if args.sdc or args.model_port:
         problems += check_timing(args, models)
     return problems
 
