@@ -57,7 +57,7 @@ proc join_port_lines {lines} {
 }
 
 set commit $::env(SOURCE_COMMIT)
-set state [expr {$::env(SOURCE_CLEAN) ? "clean" : "with uncommitted changes"}]
+set state [expr {$::env(SOURCE_CLEAN) ? "clean" : "modified"}]
 set libraries [lmap lib [dict get $corner_libraries $corner] {file tail $lib}]
 
 foreach mode $modes {
@@ -112,7 +112,7 @@ foreach mode $modes {
 
   set file [open $handoff/cbus_${mode}_$corner.sdc w]
   puts $file "# cbus constraints for integration, mode $mode, corner $corner"
-  puts $file "# written by flow/handoff_sdc.tcl from the final layout at commit $commit ($state)"
+  puts $file "# written by flow/handoff_sdc.tcl at commit $commit (work tree $state) from the final layout"
   puts $file "# libraries: [join $libraries {, }]"
   puts $file "# Each port delay counts from its clock's arrival at the register named by -reference_pin,"
   puts $file "# which is the one nearest the mean arrival of that clock. Arrivals at this corner, early and"
