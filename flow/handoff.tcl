@@ -45,6 +45,8 @@ if {$::env(VIEW) eq "abstract"} {
   # unannotated, so the figure is reported and not held to zero.
   report_parasitic_annotation
 
-  # The arcs carry the derates of the functional constraints, as sign-off times the block.
+  # The setup and hold arcs carry the derates of the functional constraints, as sign-off times
+  # the block. The delay arcs are written without them, so the chip derates the model as it
+  # derates any cell.
   write_timing_model -scene func_$corner -library_name cbus_$corner -cell_name cbus $handoff/cbus_$corner.lib
 }
