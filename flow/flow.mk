@@ -90,7 +90,7 @@ $(PLACE_DETAIL_OUTPUTS) &: flow/place_detail.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR
 	$(call run_stage,place_detail,$(PLACE_DETAIL_OUTPUTS))
 
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_FILE=$(PNR_DIR)/6_place_detail.def \
-  IMAGE_FILE=$(PNR_IMAGE) $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture.log 2>&1 \
+  IMAGE_FILE=$(PNR_IMAGE) $(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture.log 2>&1 \
   || { tail -n 20 $(PNR_LOG_DIR)/picture.log; exit 1; }
 
 $(PNR_IMAGE): flow/picture.tcl $(PNR_LEFS) $(PNR_DIR)/6_place_detail.def $(call command_file,picture,$(PICTURE_COMMAND))
@@ -205,7 +205,7 @@ check_clocks_bad:
 
 # routed picture
 ROUTED_PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_FILE=$(FINAL_BASE).def \
-  IMAGE_FILE=$(ROUTED_IMAGE) $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture_routed.log 2>&1 \
+  IMAGE_FILE=$(ROUTED_IMAGE) $(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture_routed.log 2>&1 \
   || { tail -n 20 $(PNR_LOG_DIR)/picture_routed.log; exit 1; }
 
 $(ROUTED_IMAGE): flow/picture.tcl $(PNR_LEFS) $(FINAL_BASE).def $(call command_file,picture_routed,$(ROUTED_PICTURE_COMMAND))
