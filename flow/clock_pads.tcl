@@ -140,6 +140,16 @@ foreach inst [$block getInsts] {
       pins [sinks_below [[output_of $inst] getNet]] lines $lines pads {}]
   }
 }
+foreach inst [$block getInsts] {
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clock_line_* [[$driver getInst] getName]]} {
+    lappend groups [dict create name [$inst getName] input [$inst findITerm CLK] scene func_slow \
+      pins [sinks_below [[$inst findITerm GCLK] getNet]] lines [expr {[line_depth [$driver getInst]] + 1}] pads {}]
+  }
+}
 foreach index [lsearch -all $groups *] {
   set group [lindex $groups $index]
   dict set group latest [group_latest $group]

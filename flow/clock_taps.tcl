@@ -77,8 +77,10 @@ proc find_one {pattern} {
 # bank gates
 # The placer puts a bank gate between its enable logic and its registers, up to 600 um from
 # them, and the tree below it then starts that far away. Each gate moves to the middle of
-# the box of the registers that it clocks.
+# the box of the registers that it clocks. A gate whose registers spread wider than
+# clock_lone_gate_span has the longest tree below it, and gets a tap of its own.
 set moved 0
+set lone_gates {}
 foreach inst [$block getInsts] {
   if {![string match *dlclkp* [[$inst getMaster] getName]]
       || 1 in [lmap pattern $divider_gates {string match $pattern [$inst getName]}]} {
@@ -98,11 +100,15 @@ foreach inst [$block getInsts] {
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$span > [um $clock_lone_gate_span]} {
+    lappend lone_gates [$inst getName]
+  }
   lassign [free_point $x $y] x y
   $inst setLocation $x $y
   incr moved
 }
-puts "clock taps: $moved bank gates moved to the middle of their registers"
+puts "clock taps: $moved bank gates moved to the middle of their registers, [llength $lone_gates] on taps of their own"
 
 # roots
 # clk_core's line starts beside the pin, and the divider gates stay on the port's own net.
@@ -133,7 +139,11 @@ foreach {domain source_net root_x root_y} $roots {
     }
     set region [um [expr {$kind eq "gated" ? $clock_gate_region : $clock_tap_region}]]
     lassign [iterm_center $iterm] x y
-    dict lappend buckets "$kind [expr {$x / $region}] [expr {$y / $region}]" $iterm
+    set key "$kind [expr {$x / $region}] [expr {$y / $region}]"
+    if {[$inst getName] in $lone_gates} {
+      append key lone[lsearch -exact $lone_gates [$inst getName]]
+    }
+    dict lappend buckets $key $iterm
   }
 
   # The ring clock mux has a tap of its own. Its clk_core input serves shift mode alone,
@@ -248,6 +258,17 @@ foreach {domain source_net root_x root_y} $roots {
           set local_net [[$local findITerm Y] getNet]
         }
         set master [expr {($depth + 1) % 2 ? $clock_tap_cell : $clock_tap_even_cell}]
+
+        # A lone bank gate behind an even number of inverters hangs on its local inverter,
+        # since a tap buffer would only add its own delay to that branch, which is the
+        # latest of the tree where the gate's registers lie far apart.
+        if {$kind eq "gated" && [llength $iterms] == 1 && $master eq $clock_tap_even_cell} {
+          set iterm [lindex $iterms 0]
+          $iterm disconnect
+          $iterm connect $local_net
+          lappend groups $name
+          continue
+        }
         set inst [add_buffer $master $name $tap_x $tap_y $local_net]
         set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
         set tap_net [[$inst findITerm $output] getNet]

@@ -216,6 +216,7 @@ $(ROUTED_IMAGE): flow/picture.tcl $(PNR_LEFS) $(FINAL_BASE).def $(call command_f
 # must find the violations, leave none, and keep the clock limits.
 .PHONY: eco_planted
 ECO_PLANTED_DIR = $(BUILD)/eco_planted
+ECO_PLANTED_THREADS ?= 4
 
 ECO_PLANTED_COPIES = $(ROUTE_DETAIL_OUTPUTS:$(PNR_DIR)/%=$(ECO_PLANTED_DIR)/%)
 ECO_PLANTED_REPORTS = $(foreach name,clocks clocks_shift,$(foreach corner,$(CORNERS),$(ECO_PLANTED_DIR)/reports/11_eco.$(name).$(corner).txt))
@@ -223,11 +224,11 @@ ECO_PLANTED_REPORTS = $(foreach name,clocks clocks_shift,$(foreach corner,$(CORN
 eco_planted: $(ROUTE_DETAIL_OUTPUTS)
 	@mkdir -p $(ECO_PLANTED_DIR)/logs
 	cp $(ROUTE_DETAIL_OUTPUTS) $(ECO_PLANTED_DIR)/
-	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PLANTED_DIR) $(ECO_PLANTED_COPIES:%=-o %) \
+	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PLANTED_DIR) PNR_THREADS=$(ECO_PLANTED_THREADS) $(ECO_PLANTED_COPIES:%=-o %) \
 	  eco_env='ECO_PLANT=tests/cases/eco_driver_down.tcl' $(ECO_PLANTED_DIR)/11_eco.odb
 	grep -q 'planted fault: .* sized down to buf_1' $(ECO_PLANTED_DIR)/logs/eco.log
 	! grep -q 'eco: no violation' $(ECO_PLANTED_DIR)/logs/eco.log
 	grep -E '^11_eco_before: ' $(ECO_PLANTED_DIR)/logs/eco.log
 	grep -E '^11_eco: ' $(ECO_PLANTED_DIR)/logs/eco.log
-	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PLANTED_DIR) $(ECO_PLANTED_REPORTS)
+	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PLANTED_DIR) PNR_THREADS=$(ECO_PLANTED_THREADS) $(ECO_PLANTED_REPORTS)
 	python3 scripts/check_clocks.py $(CLOCK_LIMITS) $(ECO_PLANTED_REPORTS)

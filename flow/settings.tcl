@@ -108,6 +108,7 @@ set clock_tap_region 400
 set clock_gate_region 400
 set clock_local_taps 3
 set clock_gate_tap_size 12
+set clock_lone_gate_span 600
 set clock_line_spacing 900
 set clock_line_margin_x 70
 set clock_ring_mux *u_ring_mux*
