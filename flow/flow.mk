@@ -230,5 +230,6 @@ eco_planted: $(ROUTE_DETAIL_OUTPUTS)
 	! grep -q 'eco: no violation' $(ECO_PLANTED_DIR)/logs/eco.log
 	grep -E '^11_eco_before: ' $(ECO_PLANTED_DIR)/logs/eco.log
 	grep -E '^11_eco: ' $(ECO_PLANTED_DIR)/logs/eco.log
-	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PLANTED_DIR) PNR_THREADS=$(ECO_PLANTED_THREADS) $(ECO_PLANTED_REPORTS)
+	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PLANTED_DIR) PNR_THREADS=$(ECO_PLANTED_THREADS) $(ECO_PLANTED_COPIES:%=-o %) \
+	  $(ECO_OUTPUTS:$(PNR_DIR)/%=-o $(ECO_PLANTED_DIR)/%) $(ECO_PLANTED_REPORTS)
 	python3 scripts/check_clocks.py $(CLOCK_LIMITS) $(ECO_PLANTED_REPORTS)
