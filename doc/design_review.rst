@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Every finding came with a
 failing case worked through the plan, and the plan was fixed before the RTL
-was written. The review of the micro-architecture added findings R11 to R13, and the
-review of the clock distribution as built added R14 to R16.
+was written. A second review of the plan gave cases that are R11 to R13 and R17
+to R19, and the review of the clock distribution as built added R14 to R16.
 The last column names the testbench run, by the name that sign-off gives it
 from its arguments (``test=NAME``), or the flow result that covers each
 finding.
@@ -228,6 +228,27 @@ finding.
      - ``test=collide`` (eight hash reads queued ahead of a one-word write),
        and in every run an assertion in the coprocessor model that a write's
        first word comes after its command
+   * - R19
+     - high
+     - In a capture cycle (``test_mode`` 1, ``scan_en`` 0) the ring and core
+       flops share ``scan_clk``, and every functional path between them is a
+       path of one clock. The functional constraints treat those crossings
+       as asynchronous and the shift constraints held ``scan_en`` at 1, so
+       the layout flow repaired no hold on them. On the layout of
+       ``60da900`` the sign-off timer still checked the D pins of the scan
+       flops whatever ``scan_en`` held, and found no violation (worst
+       +0.068 ns, ``u_ring_node.req_wdata[23]`` to ``u_csr.scratch[23]``,
+       fast corner), so the margin there was not designed. With ``scan_en``
+       free the flow's own timing showed 8 hold misses at the fast corner
+       (worst -0.034 ns, ring output ports), and its clock report put the
+       capture pairs between the ring and core flops 0.786 ns apart on the
+       first layout built that way.
+     - The shift constraints leave ``scan_en`` free, and the flow repairs and
+       checks both modes at both corners after the tree, after global
+       routing and after detailed routing. The ring mux's tap is padded by
+       the ring flops' arrival in shift mode, and the clock report holds the
+       capture pairs to 0.6 ns.
+     - sign-off ``slack`` in shift mode, ``make check_clocks`` (shift mode)
 
 Three points were left to the design, with no fault found in the plan. A
 core-side counter that samples a half-rate credit must count it once, not once

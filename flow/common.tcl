@@ -290,7 +290,9 @@ proc clear_changed_wires {before} {
 # driver that can grow no further, and repair_design, which judges wires by their estimate,
 # leaves it so. Such a net gets a buffer at the corner of its route farthest from its pins,
 # which splits it about in half. The route is the detailed wire where there is one, and else
-# the global route's guides.
+# the global route's guides. Port nets, which run from a port buffer to its pin, are left
+# alone, and buffer names keep only letters, digits and underscores of the net's name, since
+# brackets and escapes in an instance name do not survive every reader of the SPEF.
 set detour_count 0
 
 proc route_extent {net} {
@@ -324,7 +326,7 @@ proc split_detours {report} {
       continue
     }
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net eq "NULL" || [$net getName] in $split} {
+    if {$net eq "NULL" || [$net getName] in $split || [llength [$net getBTerms]] > 0} {
       continue
     }
     set extent [route_extent $net]
@@ -339,7 +341,7 @@ proc split_detours {report} {
       lappend xs $x
       lappend ys $y
     }
-    set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 50 * $dbu)}]
+    set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], $::detour_min_spread * $dbu)}]
     if {$length < $::detour_ratio * $spread} {
       continue
     }
@@ -348,9 +350,10 @@ proc split_detours {report} {
     set x [expr {abs([$box xMin] - $center_x) > abs([$box xMax] - $center_x) ? [$box xMin] : [$box xMax]}]
     set y [expr {abs([$box yMin] - $center_y) > abs([$box yMax] - $center_y) ? [$box yMin] : [$box yMax]}]
 
-    set name detour_[incr ::detour_count]_[$net getName]
+    set base [regsub -all {[^A-Za-z0-9_]+} [$net getName] _]
+    set name detour_[incr ::detour_count]_$base
     while {[$block findInst $name] ne "NULL"} {
-      set name detour_[incr ::detour_count]_[$net getName]
+      set name detour_[incr ::detour_count]_$base
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::detour_buffer] $name]
     set output [odb::dbNet_create $block ${name}_net]

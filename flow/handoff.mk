@@ -5,7 +5,8 @@ HANDOFF_MODES := func shift
 HANDOFF_MODE_SDCS = $(foreach mode,$(HANDOFF_MODES),$(CORNERS:%=$(HANDOFF_DIR)/cbus_$(mode)_%.sdc))
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,cbus.gds cbus.lef cbus_slow.lib cbus_fast.lib cbus.v \
-  cbus_slow.spef cbus_fast.spef cbus_clocks_slow.txt cbus_clocks_fast.txt) $(HANDOFF_MODE_SDCS)
+  cbus_slow.spef cbus_fast.spef cbus_clocks_slow.txt cbus_clocks_fast.txt cbus_clocks_shift_slow.txt \
+  cbus_clocks_shift_fast.txt cbus_scan_chains.txt) $(HANDOFF_MODE_SDCS)
 
 .PHONY: handoff handoff_bad
 
@@ -47,6 +48,15 @@ $(HANDOFF_DIR)/cbus_%.spef: $(FINAL_BASE).%.spef
 	cp $< $@
 
 $(HANDOFF_DIR)/cbus_clocks_%.txt: $(PNR_DIR)/reports/cbus_final.clocks.%.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/cbus_clocks_shift_%.txt: $(PNR_DIR)/reports/cbus_final.clocks_shift.%.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the stitched chains, one member a line in shift order, for the chip's test patterns
+$(HANDOFF_DIR)/cbus_scan_chains.txt: $(PNR_DIR)/7_scan_stitch.chains
 	@mkdir -p $(@D)
 	cp $< $@
 

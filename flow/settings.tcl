@@ -133,6 +133,7 @@ set route_slew_margin 20
 set route_cap_margin 10
 set route_repair_rounds 5
 set detour_ratio 3
+set detour_min_spread 150
 set detour_buffer sky130_fd_sc_hd__buf_8
 
 # post-route repair
