@@ -24,13 +24,39 @@ $(HANDOFF_DIR)/cbus.lef: flow/handoff.tcl $(FLOW_COMMON) $(FINAL_BASE).odb
 $(HANDOFF_DIR)/cbus_%.lib: flow/handoff.tcl $(FLOW_COMMON) $(HANDOFF_MODEL_SDC) $(FINAL_BASE).odb $(FINAL_BASE).%.spef $(KIT_SRAM_LIBS)
 	$(call run_handoff,$*,SDC_FILE=$(HANDOFF_SDC) VIEW=model CORNER=$*,flow/handoff.tcl)
 
-# Both modes of a corner are written by one session, from the flow's own constraints. The
-# header of each file names the commit of the work tree that wrote it.
+# reference registers
+# Each clock's reference register is picked by OpenROAD, which reads the layout, parasitics and
+# constraints as sign-off does. The router picks other registers where a clock reaches latches.
+HANDOFF_REFS_THREADS ?= 4
+HANDOFF_REFS = $(foreach mode,$(HANDOFF_MODES),$(CORNERS:%=$(HANDOFF_DIR)/cbus_refs_$(mode)_%.txt))
+corner_libs = $(if $(filter fast,$(1)),$(PNR_LIBS_FAST),$(PNR_LIBS))
+.SECONDARY: $(HANDOFF_REFS)
+
+define pick_references
+@mkdir -p $(HANDOFF_DIR)/logs
+@echo "handoff refs $(1) $(2): log in $(HANDOFF_DIR)/logs/refs_$(1)_$(2).log"
+@MODE=$(1) CORNER=$(2) LEF_FILES="$(PNR_LEFS)" LIB_FILES="$(call corner_libs,$(2))" DEF_FILE=$(FINAL_BASE).def \
+  SPEF_FILE=$(FINAL_BASE).$(2).spef SDC_FILE=constraints/cbus_$(1).sdc OUT_FILE=$@ \
+  $(OPENROAD) -threads $(HANDOFF_REFS_THREADS) -no_init -exit flow/handoff_refs.tcl \
+  > $(HANDOFF_DIR)/logs/refs_$(1)_$(2).log 2>&1 || (tail -n 30 $(HANDOFF_DIR)/logs/refs_$(1)_$(2).log; exit 1)
+endef
+
+HANDOFF_REFS_INPUTS = flow/handoff_refs.tcl $(SDC_FILES) $(PNR_LEFS) $(KIT_SRAM_LIBS) $(FINAL_BASE).def
+
+$(HANDOFF_DIR)/cbus_refs_func_%.txt: $(HANDOFF_REFS_INPUTS) $(FINAL_BASE).%.spef
+	$(call pick_references,func,$*)
+
+$(HANDOFF_DIR)/cbus_refs_shift_%.txt: $(HANDOFF_REFS_INPUTS) $(FINAL_BASE).%.spef
+	$(call pick_references,shift,$*)
+
+# Both modes of a corner are written by one session, from the flow's own constraints and the
+# picked reference registers. The header of each file names the commit of the work tree that
+# wrote it.
 SOURCE_COMMIT = $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
 SOURCE_CLEAN = $(shell test -z "$$(git status --porcelain 2>&1)" && echo 1 || echo 0)
 
 $(HANDOFF_DIR)/cbus_func_%.sdc $(HANDOFF_DIR)/cbus_shift_%.sdc: flow/handoff_sdc.tcl $(FLOW_COMMON) $(SDC_FILES) \
-  $(FINAL_BASE).odb $(FINAL_BASE).%.spef $(KIT_SRAM_LIBS)
+  $(FINAL_BASE).odb $(FINAL_BASE).%.spef $(KIT_SRAM_LIBS) $(HANDOFF_DIR)/cbus_refs_func_%.txt $(HANDOFF_DIR)/cbus_refs_shift_%.txt
 	$(call run_handoff,sdc_$*,CORNER=$* SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_CLEAN=$(SOURCE_CLEAN),flow/handoff_sdc.tcl)
 
 # copies of the final layout

@@ -64,18 +64,23 @@ foreach mode $modes {
   set_mode $mode
   set scene ${mode}_$corner
 
-  # The flow reads the constraints before the parasitics, so the register nearest the mean
-  # arrival of each clock is picked again here with the extracted wires, as sign-off and a
-  # fresh timer session on the extracted layout pick it.
+  # The reference registers are the ones that sign-off picks, which differ from the router's
+  # own pick where a clock reaches latches (see flow/handoff_refs.tcl).
+  set picked [dict create]
+  set file [open $handoff/cbus_refs_$scene.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    dict set picked {*}$line
+  }
+  close $file
+
   set references [dict create]
   set arrivals {}
   foreach clock [all_clocks] {
     set name [get_full_name $clock]
-    set outside [at_mean_arrival $name]
-    if {[llength $outside] != 4} {
-      continue
+    if {![dict exists $picked $name]} {
+      error "$name has no reference register in $handoff/cbus_refs_$scene.txt"
     }
-    set pin [get_full_name [lindex $outside 3]]
+    set pin [dict get $picked $name]
     dict set references $name $pin
     with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
     if {![regexp -line "^\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
@@ -115,8 +120,9 @@ foreach mode $modes {
   puts $file "# written by flow/handoff_sdc.tcl at commit $commit (work tree $state) from the final layout"
   puts $file "# libraries: [join $libraries {, }]"
   puts $file "# Each port delay counts from its clock's arrival at the register named by -reference_pin,"
-  puts $file "# which is the one nearest the mean arrival of that clock. Arrivals at this corner, early and"
-  puts $file "# late, in ns:"
+  puts $file "# the one that sign-off's timer finds nearest the mean arrival of that clock over every register"
+  puts $file "# clock pin, latches included. flow/handoff_refs.tcl picked them in OpenROAD from the final DEF"
+  puts $file "# and this corner's SPEF. Arrivals at this corner, early and late, in ns:"
   puts $file [join $arrivals \n]
   puts $file [join $lines \n]
   close $file
