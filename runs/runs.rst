@@ -16,6 +16,7 @@ route_depth12   32e08b9 detailed route   +0.717     0         +0.081 5,051 (adju
 route_ports     ef74dac full sign-off    +0.720     0         +0.031 5,627 (adjusted)  0     35,884          443,422
 clock_lines     82f6d9a full sign-off    +0.881     0         +0.063 not recorded      1     34,524 (flow)   463,900
 detour_split    60da900 full sign-off    +0.870     0         +0.068 7,505 (adjusted)  0     34,557          464,268
+closure_modes   919867a full sign-off    +0.791     0         +0.095 not recorded      0     35,731          467,446
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
 The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
@@ -27,7 +28,8 @@ repeated slew repair after detailed routing. It gave SIGNOFF PASS. Its latest cl
 rows take sign-off's figures as well, but for the flow's instance count of clock_lines. They
 have the clock lines drawn by the flow, and detour_split gave SIGNOFF PASS with its latest
 clock sink 3.381 ns after the pin. The overflow of a routed run is the global router's count over its adjusted capacity, where every
-edge still had free tracks.
+edge still had free tracks. closure_modes repairs and checks both modes at both corners in the
+flow, with placement by wire length, and gave SIGNOFF PASS (``runs/closure.rst``).
 
 Records:
 
