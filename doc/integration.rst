@@ -9,7 +9,7 @@ at the ports is given in the Interface document and the structure in the
 Specification.
 
 Unless a table or paragraph names another run, the figures are flow figures
-of the layout of ``fa766c8``, built by ``make final gds``. Positions are read
+of the layout of ``919867a``, built by ``make final gds``. Positions are read
 from the final DEF (``build/pnr/cbus_final.def``), and clock figures from the
 reports that ``make final`` writes to ``build/pnr/reports``. The slow corner
 is ss, 1.60 V, 100 C and the fast corner ff, 1.95 V, -40 C.
@@ -162,21 +162,21 @@ The limit is 3.5 ns at both corners.
 ========  =====  ======  =============  =============
 Domain    Sinks  Corner  func           shift
 ========  =====  ======  =============  =============
-clk_core  7363   slow    2.751, 3.378   2.751, 3.378
-clk_half  790    slow    2.663, 3.391   2.663, 3.391
-clk_qtr   264    slow    2.657, 3.374   2.657, 3.374
-clk_ring  296    slow    1.279, 1.445   2.827, 3.156
-clk_core  7363   fast    1.049, 1.282   1.049, 1.282
-clk_half  790    fast    1.008, 1.280   1.008, 1.280
-clk_qtr   264    fast    1.008, 1.264   1.008, 1.264
-clk_ring  296    fast    0.461, 0.528   1.067, 1.198
+clk_core  7363   slow    2.754, 3.379   2.754, 3.379
+clk_half  790    slow    2.664, 3.390   2.664, 3.390
+clk_qtr   264    slow    2.665, 3.364   2.665, 3.364
+clk_ring  296    slow    1.282, 1.448   2.827, 3.155
+clk_core  7363   fast    1.050, 1.286   1.050, 1.286
+clk_half  790    fast    1.008, 1.279   1.008, 1.279
+clk_qtr   264    fast    1.011, 1.260   1.011, 1.260
+clk_ring  296    fast    0.462, 0.530   1.067, 1.198
 ========  =====  ======  =============  =============
 
 The figures are read from ``reports/cbus_final.clocks.slow.txt``,
 ``cbus_final.clocks.fast.txt``, ``cbus_final.clocks_shift.slow.txt`` and
 ``cbus_final.clocks_shift.fast.txt`` of ``make final``, which also name the
 latest sink of each domain. The late arrivals of one domain spread over at
-most 0.447 ns (``clk_half``, slow). The chip balances the engines' clock at the
+most 0.445 ns (``clk_half``, slow). The chip balances the engines' clock at the
 north edge against these latencies, and the hand-off SDC of each corner
 states the arrival at the register that its port delays refer to.
 
@@ -188,16 +188,16 @@ worst skew of each group of pairs in ns, against a limit of 0.6 ns.
 ====================  ======  ==========  ==========  ===========  ===========
 Pairs                 Count   func, slow  func, fast  shift, slow  shift, fast
 ====================  ======  ==========  ==========  ===========  ===========
-clk_core, clk_core    117099  -0.321      -0.101      -0.321       -0.101
-clk_half, clk_half    9349    -0.295      0.123       -0.295       0.123
-clk_qtr, clk_qtr      3117    -0.377      -0.120      -0.377       -0.120
-clk_ring, clk_ring    1744    0.030       -0.017      0.030        -0.017
-clk_core to clk_half  39123   0.271       -0.143      0.271        -0.143
-clk_half to clk_core  1568    0.204       0.121       0.204        0.121
-clk_core to clk_qtr   14234   -0.290      -0.122      -0.290       -0.122
-clk_qtr to clk_core   456     0.320       0.132       0.320        0.132
-clk_ring to clk_core  5468    not timed   not timed   0.117        0.046
-clk_core to clk_ring  69      not timed   not timed   -0.039       -0.032
+clk_core, clk_core    117099  -0.319      -0.100      -0.319       -0.100
+clk_half, clk_half    9349    -0.305      0.127       -0.305       0.127
+clk_qtr, clk_qtr      3117    -0.361      -0.114      -0.361       -0.114
+clk_ring, clk_ring    1744    0.029       -0.017      0.029        -0.017
+clk_core to clk_half  39123   0.272       -0.147      0.272        -0.147
+clk_half to clk_core  1568    0.218       0.125       0.218        0.125
+clk_core to clk_qtr   14234   -0.278      -0.120      -0.278       -0.120
+clk_qtr to clk_core   456     0.308       0.128       0.308        0.128
+clk_ring to clk_core  5468    not timed   not timed   0.115        0.046
+clk_core to clk_ring  69      not timed   not timed   -0.036       -0.031
 ====================  ======  ==========  ==========  ===========  ===========
 
 No register pair joins ``clk_half`` and ``clk_qtr``. The ring pairs are timed
@@ -282,7 +282,9 @@ inside the block, so the model reads that much less slack on the coprocessor
 inputs than the block does.
 
 The figures of this section (0.23 ns, 59 ps and 21 ps) come from a run of
-``make handoff`` on a layout before ``fa766c8``. Only the single-clock form of
+``make handoff`` on an earlier layout; on the layout of ``919867a`` the credit was
+59 ps (slow) and 21 ps (fast) again, and the model agreed with the block within
+5.1 ps on the four ports that the check times. Only the single-clock form of
 these multicycles was run, in the small-top check of ``make handoff``. The
 ``-start`` and ``-end`` form against a separate chip clock has not been run.
 
@@ -495,10 +497,10 @@ on the assumed macro power, and are estimates.
      - ``reports/cbus_final.clocks.*.txt`` of ``make final``
    * - static IR drop
      - 0.061%
-     - the last sign-off, layout of ``60da900``
+     - sign-off of the layout of ``919867a``
    * - power with the workload's activity
-     - 99.1 mW
-     - the last sign-off, layout of ``60da900``
+     - 99.2 mW
+     - sign-off of the layout of ``919867a``
 
 The timing models, the SPEF, the pins and the LEF do not rest on the SRAM
 views, because no port path passes through a macro and the extraction does
@@ -509,10 +511,7 @@ the DRC and LVS of the block take as black boxes.
 Open points
 -----------
 
-* ``make handoff`` has not been run on the layout of ``fa766c8``. The views in
-  ``build/handoff`` were written from an earlier layout.
-* The shift-mode clock reports (``cbus_final.clocks_shift.*.txt``) and the
-  chain listing (``7_scan_stitch.chains``) are not among the hand-off views,
-  although the chip needs them for its scan clock and its test patterns.
-* The IR drop and power figures are those of the last sign-off, on
-  ``60da900``, and will be refreshed by the next one.
+* Only the single-clock form of the coprocessor multicycles was run, in the
+  small-top check of ``make handoff``.
+* The IR drop is fed over every met5 pin shape, since no bump positions are
+  given, so it shows little.
