@@ -850,7 +850,12 @@ inverters, each of which drives at most three taps within 450 um, so that no
 repeater carries more than its next wire and a few inputs. The tree builder
 then builds the leaves below each direct tap and below each bank gate. A bank
 gate is driven straight from its tap, because the tree builder would put two
-inverters in front of it.
+inverters in front of it. Before the taps are built, every bank gate moves to
+the middle of the box of the registers that it clocks. A gate whose registers
+spread over more than 600 um (the pull engine's bus gate, whose 41 registers
+lie in three clusters up to 1.2 mm apart) has the longest tree below it, so it
+gets a group of its own, and where that group's tap would be a buffer the gate
+hangs directly on its local inverter.
 
 Once the leaves are built, the latest sink below each direct tap and below
 each bank gate is timed at the slow corner, and delay cells are put at the
@@ -860,10 +865,12 @@ the gates of one tap differ by up to three levels. This balances the three
 clocks and the gated branches against each other, so the domains that
 exchange data arrive together, and no sink is padded beyond the latest one.
 
-The ring clock mux has a tap of its own on the ``clk_core`` lines, which is
-never padded. Its ``clk_core`` input serves only the shift mode, where the ring
-tree follows the mux, and padding it would put the ring flops a whole tree
-behind the core flops and break hold on the paths into the ring domain.
+The ring clock mux has a tap of its own on the ``clk_core`` lines. Its
+``clk_core`` input serves only the shift mode, where the ring tree follows the
+mux, so the tap is padded by the ring flops' shift-mode arrival through the
+mux and the tree below it, and not by its own. That puts the ring flops in
+step with the core flops that they capture from in a capture cycle (0.115 ns
+apart on the final layout), without putting them a whole tree behind.
 
 At the slow corner a clkinv_16 driving 900 um of met3 (0.19 pF) and one
 inverter takes about 0.25 ns, so the latest sink, a bank-gated register in the
