@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_corners
-read_db $results/11_eco.odb
+read_db $results/11_repair.odb
 setup_timing
 read_constraints_with_tree
 

@@ -86,7 +86,7 @@ $(PLACE_GLOBAL_OUTPUTS) &: flow/place_global.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR
 	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(PNR_LOG_DIR)/place_global.log
 
 PLACE_DETAIL_OUTPUTS = $(PNR_DIR)/6_place_detail.odb $(PNR_DIR)/6_place_detail.def
-$(PLACE_DETAIL_OUTPUTS) &: flow/place_detail.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/5_place_global.odb $(call stage_command_file,place_detail)
+$(PLACE_DETAIL_OUTPUTS) &: flow/place_detail.tcl flow/spares.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(PNR_DIR)/5_place_global.odb $(call stage_command_file,place_detail)
 	$(call run_stage,place_detail,$(PLACE_DETAIL_OUTPUTS))
 
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_FILE=$(PNR_DIR)/6_place_detail.def \
@@ -113,7 +113,7 @@ check_floorplan_routed: $(PNR_DIR)/cbus_final.def $(KIT_SRAM_LEFS)
 	python3 scripts/check_floorplan.py --routed --settings flow/settings.tcl --def $< $(PNR_LEFS:%=--lef %)
 
 # scan stitching, clock tree and routing
-.PHONY: scan_stitch check_scan_bad cts route_global route_detail eco final gds
+.PHONY: scan_stitch check_scan_bad cts route_global route_detail repair final gds
 
 FINAL_BASE = $(PNR_DIR)/cbus_final
 KLAYOUT ?= klayout
@@ -126,7 +126,7 @@ CLOCK_REPORTS = $(foreach name,clocks clocks_shift,$(foreach corner,$(CORNERS),$
 cts: $(PNR_DIR)/8_cts.odb $(call CLOCK_REPORTS,8_cts)
 route_global: $(PNR_DIR)/9_route_global.odb
 route_detail: $(PNR_DIR)/10_route_detail.odb
-eco: $(PNR_DIR)/11_eco.odb
+repair: $(PNR_DIR)/11_repair.odb
 final: $(FINAL_BASE).odb $(call CLOCK_REPORTS,cbus_final)
 gds: $(FINAL_BASE).gds
 
@@ -158,14 +158,14 @@ $(ROUTE_DETAIL_OUTPUTS) &: flow/route_detail.tcl $(FLOW_COMMON) $(PNR_SDCS) $(PN
 # post-route repair
 # The stage copies a database that has no violation in either mode at either corner, and
 # otherwise repairs it and routes the changed nets again.
-ECO_OUTPUTS = $(PNR_DIR)/11_eco.odb $(CORNERS:%=$(PNR_DIR)/11_eco.%.spef)
-$(ECO_OUTPUTS) &: flow/eco.tcl $(FLOW_COMMON) $(PNR_SDCS) $(PNR_VIEWS) $(ROUTE_DETAIL_OUTPUTS) $(call stage_command_file,eco)
-	$(call run_stage,eco,$(ECO_OUTPUTS))
-	@test ! -s $(PNR_DIR)/reports/11_eco.drc.rpt \
-	  || { echo "eco: violations left, see $(PNR_DIR)/reports/11_eco.drc.rpt"; exit 1; }
+REPAIR_OUTPUTS = $(PNR_DIR)/11_repair.odb $(CORNERS:%=$(PNR_DIR)/11_repair.%.spef)
+$(REPAIR_OUTPUTS) &: flow/repair.tcl $(FLOW_COMMON) $(PNR_SDCS) $(PNR_VIEWS) $(ROUTE_DETAIL_OUTPUTS) $(call stage_command_file,repair)
+	$(call run_stage,repair,$(REPAIR_OUTPUTS))
+	@test ! -s $(PNR_DIR)/reports/11_repair.drc.rpt \
+	  || { echo "repair: violations left, see $(PNR_DIR)/reports/11_repair.drc.rpt"; exit 1; }
 
 FINAL_OUTPUTS = $(FINAL_BASE).odb $(FINAL_BASE).def $(FINAL_BASE).v $(FINAL_BASE).slow.spef $(FINAL_BASE).fast.spef
-$(FINAL_OUTPUTS) &: flow/final.tcl $(FLOW_COMMON) $(PNR_SDCS) $(PNR_VIEWS) $(PNR_DIR)/11_eco.odb \
+$(FINAL_OUTPUTS) &: flow/final.tcl $(FLOW_COMMON) $(PNR_SDCS) $(PNR_VIEWS) $(PNR_DIR)/11_repair.odb \
   $(PNR_DIR)/7_scan_stitch.chains $(call stage_command_file,final)
 	$(call run_stage,final,$(FINAL_OUTPUTS))
 
@@ -214,22 +214,22 @@ $(ROUTED_IMAGE): flow/picture.tcl $(PNR_LEFS) $(FINAL_BASE).def $(call command_f
 # planted fault
 # The repair stage is run once on a copy of the routed database with a driver sized down. It
 # must find the violations, leave none, and keep the clock limits.
-.PHONY: eco_planted
-ECO_PLANTED_DIR = $(BUILD)/eco_planted
-ECO_PLANTED_THREADS ?= 4
+.PHONY: repair_planted
+REPAIR_PLANTED_DIR = $(BUILD)/repair_planted
+REPAIR_PLANTED_THREADS ?= 4
 
-ECO_PLANTED_COPIES = $(ROUTE_DETAIL_OUTPUTS:$(PNR_DIR)/%=$(ECO_PLANTED_DIR)/%)
-ECO_PLANTED_REPORTS = $(foreach name,clocks clocks_shift,$(foreach corner,$(CORNERS),$(ECO_PLANTED_DIR)/reports/11_eco.$(name).$(corner).txt))
+REPAIR_PLANTED_COPIES = $(ROUTE_DETAIL_OUTPUTS:$(PNR_DIR)/%=$(REPAIR_PLANTED_DIR)/%)
+REPAIR_PLANTED_REPORTS = $(foreach name,clocks clocks_shift,$(foreach corner,$(CORNERS),$(REPAIR_PLANTED_DIR)/reports/11_repair.$(name).$(corner).txt))
 
-eco_planted: $(ROUTE_DETAIL_OUTPUTS)
-	@mkdir -p $(ECO_PLANTED_DIR)/logs
-	cp $(ROUTE_DETAIL_OUTPUTS) $(ECO_PLANTED_DIR)/
-	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PLANTED_DIR) PNR_THREADS=$(ECO_PLANTED_THREADS) $(ECO_PLANTED_COPIES:%=-o %) \
-	  eco_env='ECO_PLANT=tests/cases/eco_driver_down.tcl' $(ECO_PLANTED_DIR)/11_eco.odb
-	grep -q 'planted fault: .* sized down to buf_1' $(ECO_PLANTED_DIR)/logs/eco.log
-	! grep -q 'eco: no violation' $(ECO_PLANTED_DIR)/logs/eco.log
-	grep -E '^11_eco_before: ' $(ECO_PLANTED_DIR)/logs/eco.log
-	grep -E '^11_eco: ' $(ECO_PLANTED_DIR)/logs/eco.log
-	$(MAKE) --no-print-directory PNR_DIR=$(ECO_PLANTED_DIR) PNR_THREADS=$(ECO_PLANTED_THREADS) $(ECO_PLANTED_COPIES:%=-o %) \
-	  $(ECO_OUTPUTS:$(PNR_DIR)/%=-o $(ECO_PLANTED_DIR)/%) $(ECO_PLANTED_REPORTS)
-	python3 scripts/check_clocks.py $(CLOCK_LIMITS) $(ECO_PLANTED_REPORTS)
+repair_planted: $(ROUTE_DETAIL_OUTPUTS)
+	@mkdir -p $(REPAIR_PLANTED_DIR)/logs
+	cp $(ROUTE_DETAIL_OUTPUTS) $(REPAIR_PLANTED_DIR)/
+	$(MAKE) --no-print-directory PNR_DIR=$(REPAIR_PLANTED_DIR) PNR_THREADS=$(REPAIR_PLANTED_THREADS) $(REPAIR_PLANTED_COPIES:%=-o %) \
+	  repair_env='REPAIR_PLANT=tests/cases/repair_driver_down.tcl' $(REPAIR_PLANTED_DIR)/11_repair.odb
+	grep -q 'planted fault: .* sized down to buf_1' $(REPAIR_PLANTED_DIR)/logs/repair.log
+	! grep -q 'repair: no violation' $(REPAIR_PLANTED_DIR)/logs/repair.log
+	grep -E '^11_repair_before: ' $(REPAIR_PLANTED_DIR)/logs/repair.log
+	grep -E '^11_repair: ' $(REPAIR_PLANTED_DIR)/logs/repair.log
+	$(MAKE) --no-print-directory PNR_DIR=$(REPAIR_PLANTED_DIR) PNR_THREADS=$(REPAIR_PLANTED_THREADS) $(REPAIR_PLANTED_COPIES:%=-o %) \
+	  $(REPAIR_OUTPUTS:$(PNR_DIR)/%=-o $(REPAIR_PLANTED_DIR)/%) $(REPAIR_PLANTED_REPORTS)
+	python3 scripts/check_clocks.py $(CLOCK_LIMITS) $(REPAIR_PLANTED_REPORTS)

@@ -10,6 +10,11 @@ repair_tie_fanout $tie_cell/LO
 repair_tie_fanout $tie_cell/HI
 repair_design
 
+# spare cells
+# They come after the repair, so that no repair step ties or buffers their inputs, and before
+# legalization, which gives them sites among the logic.
+source [file join [file dirname [info script]] spares.tcl]
+
 # legalization
 # A tie cell that abuts some cells breaks the npc.2 rule, so it keeps a site free on each side.
 set_placement_padding -masters $padded_cells -left $tie_padding -right $tie_padding

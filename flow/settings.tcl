@@ -76,6 +76,48 @@ set routed_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
 set tie_padding 1
 set congestion_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
+# spare cells
+# Each group shares one tie cell, whose low output ties every spare input. The register groups
+# sit where a later fix to the ring registers is most likely and hold more gates of the kinds
+# that a read or reset change takes.
+set spare_prefix spare
+set spare_register_group {
+  sky130_fd_sc_hd__a21o_2 6 sky130_fd_sc_hd__and2_2 4 sky130_fd_sc_hd__or2_2 2
+  sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2 sky130_fd_sc_hd__nor4_2 1
+  sky130_fd_sc_hd__and4_2 1 sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__mux2_2 2
+  sky130_fd_sc_hd__xor2_2 1 sky130_fd_sc_hd__buf_4 1 sky130_fd_sc_hd__buf_8 1
+  sky130_fd_sc_hd__diode_2 2
+}
+set spare_general_group {
+  sky130_fd_sc_hd__a21o_2 2 sky130_fd_sc_hd__and2_2 2 sky130_fd_sc_hd__or2_2 1
+  sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2 sky130_fd_sc_hd__nor4_2 1
+  sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__mux2_2 1 sky130_fd_sc_hd__xor2_2 1
+  sky130_fd_sc_hd__buf_4 1 sky130_fd_sc_hd__buf_8 1 sky130_fd_sc_hd__diode_2 2
+}
+set spare_register_anchors {
+  csr {u_csr.*}
+  ring_resp {u_ring_resp.*}
+  ring_node {u_ring_node.*}
+}
+set spare_general_anchors {
+  ports_west {g_port?[012]?.*}
+  port_3 {g_port?3?.*}
+  port_4 {g_port?4?.*}
+  ports_east {g_port?[567]?.*}
+  arbiter {u_arb.*}
+  bus {u_bus.*}
+  queue_0 {g_target?0?.u_queue.*}
+  queue_1 {g_target?1?.u_queue.*}
+  queue_2 {g_target?2?.u_queue.*}
+  queue_3 {g_target?3?.u_queue.*}
+}
+set spare_grid_pitch 350
+set spare_grid_clearance 175
+set spare_grid_radius 60
+set spare_grid_min_cells 50
+set spare_macro_clearance 20
+set spare_row_cells 8
+
 # scan stitching
 set scan_chain_count 16
 set scan_domain_order {half qtr core ring}
@@ -137,9 +179,9 @@ set detour_min_spread 150
 set detour_buffer sky130_fd_sc_hd__buf_8
 
 # post-route repair
-set eco_rounds 3
-set eco_setup_margin 0.0
-set eco_hold_margin 0.02
+set repair_rounds 3
+set repair_setup_margin 0.0
+set repair_hold_margin 0.02
 
 # fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -9,20 +9,20 @@ read_parasitics 10_route_detail
 # planted faults
 # A test may hand in a script that breaks the routed database, to show that the repair
 # below finds and mends it.
-if {[info exists ::env(ECO_PLANT)] && $::env(ECO_PLANT) ne ""} {
-  source $::env(ECO_PLANT)
+if {[info exists ::env(REPAIR_PLANT)] && $::env(REPAIR_PLANT) ne ""} {
+  source $::env(REPAIR_PLANT)
 }
 
 set block [ord::get_db_block]
 lassign [split $signal_layers -] bottom_layer top_layer
-set misses [check_modes 11_eco_before]
+set misses [check_modes 11_repair_before]
 
 # A clean database is handed on as it is, so that the stages after this one are not redone.
 if {[llength $misses] == 0} {
-  puts "eco: no violation in any mode at any corner, database unchanged"
-  file copy -force $results/10_route_detail.odb $results/11_eco.odb
+  puts "repair: no violation in any mode at any corner, database unchanged"
+  file copy -force $results/10_route_detail.odb $results/11_repair.odb
   foreach corner $corners {
-    file copy -force $results/10_route_detail.$corner.spef $results/11_eco.$corner.spef
+    file copy -force $results/10_route_detail.$corner.spef $results/11_repair.$corner.spef
   }
   exit
 }
@@ -30,27 +30,27 @@ if {[llength $misses] == 0} {
 # repair rounds
 # Sizing and buffering on extracted wires, in both modes at both corners, then legalization,
 # routing of the changed nets and extraction again.
-for {set round 1} {$round <= $eco_rounds && [llength $misses]} {incr round} {
+for {set round 1} {$round <= $repair_rounds && [llength $misses]} {incr round} {
   set before [net_pins]
   global_route -start_incremental
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -setup -setup_margin $repair_setup_margin
+  repair_timing -hold -hold_margin $repair_hold_margin
   set_placement_padding -masters $routed_padded_cells -left $tie_padding -right $tie_padding
   detailed_placement
   check_placement -verbose
   global_connect
 
   set rerouted [clear_changed_wires $before]
-  puts "eco: round $round, $rerouted nets routed again"
+  puts "repair: round $round, $rerouted nets routed again"
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/11_eco.drc.rpt -verbose 1
+    -output_drc $reports/11_repair.drc.rpt -verbose 1
 
-  extract_corners 11_eco
-  set misses [check_modes 11_eco_round_$round]
+  extract_corners 11_repair
+  set misses [check_modes 11_repair_round_$round]
 }
 
-set misses [check_modes 11_eco]
-write_db $results/11_eco.odb
-stop_on_misses 11_eco $misses
+set misses [check_modes 11_repair]
+write_db $results/11_repair.odb
+stop_on_misses 11_repair $misses
