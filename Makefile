@@ -82,6 +82,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco1.mk
 include tools/check_sim.mk
 include model/model.mk
 

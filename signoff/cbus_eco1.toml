@@ -1,0 +1,34 @@
+include = ["signoff/cbus.limits.toml", "signoff/cbus_common.toml"]
+design = "build/eco1/src/design.json"
+
+[files]
+synth = "build/eco1/syn/cbus.v"
+def = "build/eco1/pnr/cbus_eco1.def"
+gds = "build/eco1/pnr/cbus_eco1.gds"
+
+# The change is made in metal on the signed-off base layout, with spare cells rewired.
+[frozen]
+start = "build/pnr/cbus_final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["met3", "via3", "met4", "via4", "met5"]
+reason = "a metal-only change, routed on met1 and met2 with every other net held"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
