@@ -1,4 +1,6 @@
 HANDOFF_DIR = $(BUILD)/handoff
+FINAL_NAME ?= cbus_final
+HANDOFF_CHAINS ?= $(PNR_DIR)/7_scan_stitch.chains
 HANDOFF_SDC := constraints/cbus_handoff.sdc
 HANDOFF_MODEL_SDC = $(HANDOFF_SDC) $(SDC_FUNC) constraints/cbus_common.sdc
 HANDOFF_MODES := func shift
@@ -14,7 +16,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,cbus.gds cbus.lef cbus_slow.lib cbus
 define run_handoff
 @mkdir -p $(PNR_LOG_DIR) $(HANDOFF_DIR)
 @echo "handoff $(1): $(3), log in $(PNR_LOG_DIR)/handoff_$(1).log"
-@$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(2) $(ROUTER) -exit $(3) \
+@$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) FINAL_NAME=$(FINAL_NAME) $(2) $(ROUTER) -exit $(3) \
   > $(PNR_LOG_DIR)/handoff_$(1).log 2>&1 || (tail -n 30 $(PNR_LOG_DIR)/handoff_$(1).log; exit 1)
 endef
 
@@ -73,16 +75,16 @@ $(HANDOFF_DIR)/cbus_%.spef: $(FINAL_BASE).%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/cbus_clocks_%.txt: $(PNR_DIR)/reports/cbus_final.clocks.%.txt
+$(HANDOFF_DIR)/cbus_clocks_%.txt: $(PNR_DIR)/reports/$(FINAL_NAME).clocks.%.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/cbus_clocks_shift_%.txt: $(PNR_DIR)/reports/cbus_final.clocks_shift.%.txt
+$(HANDOFF_DIR)/cbus_clocks_shift_%.txt: $(PNR_DIR)/reports/$(FINAL_NAME).clocks_shift.%.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
 # the stitched chains, one member a line in shift order, for the chip's test patterns
-$(HANDOFF_DIR)/cbus_scan_chains.txt: $(PNR_DIR)/7_scan_stitch.chains
+$(HANDOFF_DIR)/cbus_scan_chains.txt: $(HANDOFF_CHAINS)
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -2,9 +2,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
+set final_name [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "cbus_final"}]
 
 if {$::env(VIEW) eq "abstract"} {
-  read_db $results/cbus_final.odb
+  read_db $results/$final_name.odb
 
   # The met5 straps are the block's power pins. Their wires and vias are taken out of this
   # session's copy, so that the abstract blocks every layer up to met4 and leaves met5 to
@@ -37,9 +38,9 @@ if {$::env(VIEW) eq "abstract"} {
   # clock latency.
   set corner $::env(CORNER)
   read_corners $corner
-  read_db $results/cbus_final.odb
+  read_db $results/$final_name.odb
   read_constraints_with_tree func
-  read_parasitics cbus_final
+  read_parasitics $final_name
 
   # Drivers without a load (unused SRAM outputs, tie cells and a few buffers) count as
   # unannotated, so the figure is reported and not held to zero.

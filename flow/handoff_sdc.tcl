@@ -2,14 +2,15 @@ source [file join [file dirname [info script]] common.tcl]
 
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
+set final_name [expr {[info exists ::env(FINAL_NAME)] ? $::env(FINAL_NAME) : "cbus_final"}]
 
 # One corner a session, as for the timing models, so that each file takes the clock arrivals of
 # its own corner.
 set corner $::env(CORNER)
 read_corners $corner
-read_db $results/cbus_final.odb
+read_db $results/$final_name.odb
 read_constraints_with_tree
-read_parasitics cbus_final
+read_parasitics $final_name
 
 # bus widths
 set bus_widths [dict create]

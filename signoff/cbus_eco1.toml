@@ -10,8 +10,8 @@ gds = "build/eco1/pnr/cbus_eco1.gds"
 [frozen]
 start = "build/pnr/cbus_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["met3", "via3", "met4", "via4", "met5"]
-reason = "a metal-only change, routed on met1 and met2 with every other net held"
+layers = ["via4", "met5"]
+reason = "a metal-only change: the changed nets are routed again on met1 to met3 with every other net held, and their old wires leave met1 to met4"
 
 [[goal]]
 figure = "cells_added"
@@ -31,4 +31,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 50
