@@ -28,8 +28,26 @@ The budget is the input or output delay that the chip takes from the port's
 clock period. It counts from the mean arrival of that clock at the block's
 port registers. Every input is taken into registers in the cycle in which it
 arrives and every output comes from a register, so no path runs through the
-block without a register. ``push_ready`` and ``pull_req_ready`` act directly on
-the hold enables of their output registers.
+block without a register. Four engine inputs drive logic in their arrival
+cycle with no register after the pin, and each of them reaches more than one
+register, as follows.
+
+=======================  =============================================================================
+Input                    Logic reached in the arrival cycle
+=======================  =============================================================================
+``cmd_valid[e]``         with ``cmd_ready[e]``, the clock gate enable of engine e's command holding
+                         register, and the port's full and ``cmd_ready`` registers
+``pull_data_valid[e]``   with ``pull_data_ready[e]``, the clock gate enable of engine e's pull data
+                         capture register, the burst word count, the outstanding-burst pointer, the
+                         next ``pull_data_ready`` and the registers that steer the word to the pull bus
+``pull_req_ready[e]``    with ``pull_req_valid[e]``, the load enable of ``pull_req_valid``, the clock
+                         gate enable of the ``pull_req_xfer``, ``pull_req_len`` and ``pull_req_ctx``
+                         registers, and the request skid's count and read pointer
+``push_ready[8b+e]``     with bus b's registered engine select, the load enable of ``push_valid[b]``,
+                         the clock gate enables of bus b's other output registers, the bus's burst
+                         state, and the pops of the skid and index FIFO of the target on the bus,
+                         which at the last word of a failed burst also set the target's bit of ERR
+=======================  =============================================================================
 
 Engine e uses bit e of each per-engine vector, ``cmd_data[64e+63:64e]`` and
 ``pull_data[32e+31:32e]``. Push bus b uses bit b of ``push_valid``,
@@ -428,16 +446,24 @@ write to the same register returns the written data, also back to back.
 Address     Name       Access  Content
 ==========  =========  ======  =====================================================================
 0x00        ID         RO      0x43425553
-0x01        CTRL       RW      bit 0 enables the event counters (1 after reset), writing 1 to bit 1 clears every counter, bit 1 reads 0
+0x01        CTRL       RW      bit 0 enables the event counters (0 after reset, 1 in release 1.0), writing 1 to bit 1 clears every counter, bit 1 reads 0
 0x02        SCRATCH    RW      32 bits without function, 0 after reset
 0x03        PARAM      RO      bits 7:0 ``CQ_DEPTH``, 15:8 pull list depth (16), 23:16 index FIFO depth (16), 31:24 command credits (8)
 0x04        ERR        RW1C    bit t is set when a failed burst of target t is loaded on a push bus, writing 1 clears it, and a new error wins over the clear
+0x05        REV        RO      bits 7:0 the metal revision (0x01), bits 31:8 zero, no register in release 1.0
 0x10..0x1F  COUNT0-15  RO      event counters 0 to 15, 32 bits, 0 after reset, wrapping
 ==========  =========  ======  =====================================================================
 
-All other addresses hold no register. While CTRL bit 0 is 1, each counter
-adds the number of its events in every core cycle, one at most except where
-the table says two.
+The map is that of release 1.1, and the table notes the two points in which
+release 1.0 differs. Every other register has the same reset value and
+behaviour in both releases. All addresses not in the table hold no register,
+so an access to 0x06 to 0x0F or 0x20 to 0xFF, and in release 1.0 to 0x05,
+sets status bit 2. REV takes a new value with each metal-only revision of the
+block.
+
+While CTRL bit 0 is 1, each counter adds the number of its events in every
+core cycle, one at most except where the table says two. Since bit 0 is 0
+after a core reset, the counters stand still until a ring write sets it.
 
 =======  ==========================================================================
 Counter  Event

@@ -684,6 +684,33 @@ Interface document, section Register ring. Each register access reads or
 writes one whole 32-bit register in one ``clk_core`` cycle, so a write loads
 all 32 bits or none. PARAM follows ``cbus_pkg`` and changes with ``CQ_DEPTH``.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with one functional change, ECO 1, made in metal
+only. It changes two things, and every other register keeps the reset value
+and behaviour of release 1.0.
+
+=============  ==========================================  ==========================================
+Register       Release 1.1                                 Release 1.0
+=============  ==========================================  ==========================================
+CTRL bit 0     0 after a core reset                        1 after a core reset
+0x05           REV, read-only, 0x01 in bits 7:0            no register
+=============  ==========================================  ==========================================
+
+With CTRL bit 0 clear after reset, the event counters stand still until the
+ring master sets it. REV reads 0 in bits 31:8 and answers writes and failed
+reads as every other read-only register does. In the layout each of REV
+bits 7:0 is a spare a21o that ORs the decoded select, ANDed with a tie output
+of its spare group, into its bit of the read data. A later metal-only
+change sets a bit by moving that input from the LO to the HI output.
+
+The RTL of release 1.0 stays frozen. The change is a patch that ``make
+eco1_sources`` applies to a copy of the sources, and ``make eco1_synth``
+synthesizes the copy as the reference of the changed netlist. The layout
+change starts from the base layout and uses its spare cells (section Spare
+cells), so no cell is added, removed, moved or resized.
+
 
 Protocol models
 ---------------
@@ -829,6 +856,136 @@ macro's met4 ring is joined from met5. Static IR drop is held to 3% per rail
 with 5 mW per macro.
 
 
+Spare cells
+-----------
+
+Spare gates are placed among the logic so that a functional change after
+sign-off can be made in metal only. They stand in groups beside the logic
+that they serve, so that the wires of a change stay short. Each group has one
+conb_1 tie cell. Its LO output drives every input of every spare in the
+group, the diode pins included, and its HI output is left open, as are the
+outputs of the spares. A change moves an input from the LO net to logic or to
+the HI output. The spares contain no flop, so they join no scan chain and no
+clock tree. Every spare, its tie cell and the tie net are marked
+do-not-touch, so that no later repair resizes, buffers or removes them.
+
+Contents
+~~~~~~~~
+
+The logic gates have drive strength 2, so that a spare can drive the wire
+from its group to the logic that it joins. buf_4 and buf_8 take a fan-out or
+a long wire. A general group holds the kinds of a register group, fewer of
+most and no and4.
+
+=========  ==============  =============
+Cell       Register group  General group
+=========  ==============  =============
+a21o_2     6               2
+and2_2     4               2
+or2_2      2               1
+nand2_2    2               2
+nor2_2     2               2
+nor4_2     1               1
+and4_2     1               0
+inv_2      2               2
+mux2_2     2               1
+xor2_2     1               1
+buf_4      1               1
+buf_8      1               1
+diode_2    2               2
+conb_1     1 (tie)         1 (tie)
+=========  ==============  =============
+
+=============  ===============  ======  ===========
+Group kind     Gates per group  Groups  Total gates
+=============  ===============  ======  ===========
+register       27               3       81
+general        18               15      270
+**All**                         **18**  **351**
+=============  ===============  ======  ===========
+
+With the 18 tie cells the spares take about 2,800 um2, 0.8% of the cell area.
+They are placed after global placement and are not part of the utilization
+in the Outline section.
+
+Sizing
+~~~~~~
+
+The register groups are sized from ECO 1 (section Release 1.1), which takes
+the following gates of the netlist near the csr and the ring responder.
+
+=================================================  ===============================  =====
+Part of ECO 1                                      Cells                            Gates
+=================================================  ===============================  =====
+decode of 0x05, qualified as the other reads       nor4, nor2, and4, inv, and2      5
+REV bits 7:0, second input on a tie output         one a21o per bit                 8
+no-register status                                 nand2, and2                      2
+CTRL bit 0 reset value                             inv, two or2                     3
+decoded select fanned out to the eight bits        buf_4                            1
+**Total**                                                                           **19**
+=================================================  ===============================  =====
+
+The CTRL input comes from an o21ai_0, too weak to drive a wire to a spare, so
+its two inputs that set it low are forced high during reset instead of one
+and2 gating its output. REV bit 0 also takes the HI output of one tie cell.
+The three register groups hold 81 gates, about four times that, to leave
+room for a few more register fixes of the usual kinds beside it. A changed
+reset value takes an and2 or an or2, a gated enable a mux2 and an and2, and a
+changed compare an xor2 and a nor4 or an and4. Buffers and antenna diodes are
+in every group, because a timing or antenna fix after a metal-only change can
+use only spares and metal.
+
+Placement
+~~~~~~~~~
+
+The groups are placed after the electrical repair of detailed placement and
+before legalization (``flow/spares.tcl``, with its settings in
+``flow/settings.tcl``), so that the repair never ties or buffers their
+inputs, and legalization gives them free sites among the logic. A group is
+laid out around its anchor in rows of up to eight cells with the tie cell in
+the middle, and legalization moves each cell to the nearest legal site.
+
+A register group is anchored at the median position of the registers of its
+unit, the csr, the ring responder or the ring node, since a change of a
+register's reset value, decode or read falls there. Ten general groups are
+anchored in the same way at the command ports (ports 0 to 2, port 3, port 4
+and ports 5 to 7), the arbiter, the command buses and each command queue. The
+rest of the core is covered from a grid of 350 um pitch. A grid point gets a
+general group where it lies outside every macro and its 20 um margin, at
+least 50 placed cells stand in the nine 60 um bins around it, and no other
+group lies within 175 um in both x and y. The group goes to the placed cell
+nearest the point. In the base layout the grid adds five groups along the
+channel between the two macro rows, among the core-side target logic and the
+push buffer capture registers. The placement report of the spares
+(``reports/6_place_detail.spares.txt``) gives each group's anchor.
+
+============  ========  ==================  =====  =======================
+Group         Kind      Anchor x, y (um)    Gates  Cells matched or near
+============  ========  ==================  =====  =======================
+csr           register  772.1, 1,396.7      27     566
+ring_resp     register  788.7, 1,260.7      27     41
+ring_node     register  734.9, 1,184.6      27     294
+ports_west    general   832.8, 1,736.7      18     201
+port_3        general   1,152.1, 1,712.2    18     67
+port_4        general   1,627.2, 1,750.3    18     67
+ports_east    general   1,988.8, 1,742.2    18     201
+arbiter       general   1,280.0, 1,649.7    18     91
+bus           general   1,319.5, 1,676.9    18     138
+queue_0       general   1,120.3, 1,464.7    18     821
+queue_1       general   1,398.9, 1,198.2    18     821
+queue_2       general   1,144.2, 1,168.2    18     821
+queue_3       general   1,594.6, 1,198.2    18     821
+grid_0        general   152.5, 534.5        18     60
+grid_1        general   885.3, 534.5        18     90
+grid_2        general   1,217.6, 580.7      18     69
+grid_3        general   1,928.1, 526.3      18     195
+grid_4        general   2,639.2, 534.5      18     66
+============  ========  ==================  =====  =======================
+
+For an anchored group the last column counts the registers and bank clock
+gates of its units, and for a grid group the placed cells in the nine bins.
+
+
 Clock tree
 ----------
 
@@ -911,7 +1068,7 @@ Path                                                   Budget at ss, 12 ns
 engine input pin to its capture register               12 - 5.4 - 0.36 = 6.24 ns, less setup and skew
 register to ``cmd_ready`` and pull outputs             6.24 ns
 register to push and phase outputs                     12 - 6.0 - 0.36 = 5.64 ns
-``push_ready``, ``pull_req_ready`` to hold enables     6.24 ns, less setup
+valid and ready inputs to enables and clock gates      6.24 ns, less setup
 registered requests to registered grants               one cycle, with scan flop, 5% derate and 0.36 ns uncertainty
 grant to bus register across the block                 one cycle
 push buffer ``dout1`` to capture register              6 ns from the falling edge, less the derated macro delay
