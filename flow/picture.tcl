@@ -149,6 +149,19 @@ if {$macros != 8} {
   error "picture: $macros of the eight buffer macros found"
 }
 
+# spare groups, marked at their tie cells
+set spare_groups 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_tie [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  add_label -position [list $x $y] -color white -size 14 "\u25cb"
+  incr spare_groups
+}
+
 # legend
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
@@ -165,6 +178,11 @@ foreach {group title patterns} $units {
   add_label -position [list [expr {$legend_x + 80}] $legend_y] -anchor "left center" -color "#d0d0d0" \
     -size 12 $title
   set legend_y [expr {$legend_y - 100}]
+}
+if {$spare_groups > 0} {
+  add_label -position [list $legend_x $legend_y] -anchor "left center" -color white -size 16 "\u25cb"
+  add_label -position [list [expr {$legend_x + 80}] $legend_y] -anchor "left center" -color "#d0d0d0" \
+    -size 12 "spare cell groups"
 }
 
 save_image -area [list -20 -20 [expr {$die_width + 760}] [expr {$die_height + 20}]] -width 1200 \
