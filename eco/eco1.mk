@@ -33,8 +33,10 @@ $(ECO1_DESIGN): $(ECO1_SRC)/inputs.sha256
 	mv -f $@.new $@
 
 # synthesis of the patched copy, redone when the copy's content changes
+# The inner make gets a layout folder of its own, because reading the flow's rules writes the
+# command files of the layout stages, and those of the base must keep the base's netlist.
 eco1_synth: $(ECO1_DESIGN)
-	$(MAKE) --no-print-directory SYN_DIR=$(ECO1_SYN_DIR) RTL="$(ECO1_RTL)" synth
+	$(MAKE) --no-print-directory SYN_DIR=$(ECO1_SYN_DIR) RTL="$(ECO1_RTL)" PNR_DIR=$(ECO1_DIR)/synth_make synth
 
 eco1_bench: $(ECO1_DESIGN)
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/eco1_bench
