@@ -6,6 +6,7 @@ and were given only the requirements and the plan. Every finding came with a
 failing case worked through the plan, and the plan was fixed before the RTL
 was written. A second review of the plan gave cases that are R11 to R13 and R17
 to R19, and the review of the clock distribution as built added R14 to R16.
+R20 to R24 are the hazards that the checks of ECO 1 found while it was made.
 The last column names the testbench run, by the name that sign-off gives it
 from its arguments (``test=NAME``), or the flow result that covers each
 finding.
@@ -249,6 +250,61 @@ finding.
        the ring flops' arrival in shift mode, and the clock report holds the
        capture pairs to 0.6 ns.
      - sign-off ``slack`` in shift mode, ``make check_clocks`` (shift mode)
+   * - R20
+     - medium
+     - ECO 1, first draw. The gate that clears CTRL bit 0 at reset took the
+       old input of ``u_csr.count_enable``, which an o21ai_0 drives. The
+       nearest free and2 stands 87 um away, and the o21ai_0 then drove
+       that wire with a slew of 1.15 ns against the limit of 0.75 ns (the
+       ECO's final stage, ``reports/cbus_eco1.modes.txt``).
+     - The o21ai_0 keeps its output wire. Its A1 and B1 inputs are forced
+       high during reset by two spare or2 gates, which drive the longer
+       wires, and a spare inverter makes the active-high reset from a local
+       copy of ``rst_n``.
+     - the ECO's final stage (both modes, both corners), sign-off
+       ``electrical`` and ``equiv`` of ``cbus_eco1``
+   * - R21
+     - medium
+     - ECO 1, second draw. The active-high reset was first taken from the
+       test-mode mux after the core reset synchronizer, a mux2i_1 at the
+       west edge. Its wire to the CSR spares gave a slew of 8.5 ns and a
+       setup slack of -5.5 ns at the slow corner.
+     - The reset is taken from the buffered copy of ``rst_n`` nearest the
+       CSR, and a spare inverter beside the CSR makes the active-high form.
+     - the ECO's final stage, sign-off ``slack`` of ``cbus_eco1``
+   * - R22
+     - medium
+     - ECO 1, first draw. The REV bit gates were taken nearest their
+       read-data registers. For bits 6 and 7 that put the old read-mux
+       outputs, from small gates, on wires of 156 um, with slews of 0.97
+       and 0.83 ns.
+     - Each gate that takes over a register's input is the free spare
+       nearest the old input's driver, and the spare's drive of 2 takes the
+       wire to the register.
+     - the ECO's final stage, sign-off ``electrical`` of ``cbus_eco1``
+   * - R23
+     - low
+     - A metal-only change that reroutes a net reroutes all of it. Of the
+       44 nets of ECO 1, 24 existed in the base. The old wires of 12 of them
+       used met3 and of 7 also met4,
+       so their removal changes those layers even though the new wires stay
+       on met1 to met3.
+     - None in this release. The router cannot route part of a net, so
+       only via4 and met5 are held by the sign-off's frozen table, and an
+       own check holds every other net to the base's wiring, clock nets
+       included.
+     - ``make eco1_wiring`` and ``eco1_wiring_bad``, sign-off ``frozen`` of
+       ``cbus_eco1``
+   * - R24
+     - high
+     - The ECO's synthesis ran make again on the patched copy. Reading the
+       layout rules there rewrote the command files of the base stages
+       with the patched netlist, and the next base make restarted the base
+       layout from the floorplan with it.
+     - The inner make gets a layout folder of its own. The base layout was
+       rebuilt from the floorplan and its DEF was identical to the signed-off
+       one.
+     - ``make final`` after ``make eco1_synth`` reports every stage unchanged
 
 Three points were left to the design, with no fault found in the plan. A
 core-side counter that samples a half-rate credit must count it once, not once
