@@ -8,11 +8,16 @@ coprocessors along the south edge and the register ring on the west edge, and
 at the ports is given in the Interface document and the structure in the
 Specification.
 
-Unless a table or paragraph names another run, the figures are flow figures
-of the layout of ``919867a``, built by ``make final gds``. Positions are read
-from the final DEF (``build/pnr/cbus_final.def``), and clock figures from the
-reports that ``make final`` writes to ``build/pnr/reports``. The slow corner
-is ss, 1.60 V, 100 C and the fast corner ff, 1.95 V, -40 C.
+Release 1.1 is the base layout with spare cells and one functional change,
+ECO 1, made in metal on it. Unless a table or paragraph names another run, the
+figures are flow figures of the layout of ECO 1 at ``f26ac50``, built by
+``make eco1`` on the base of ``7f25626``, which is the database of the release 1.1 hand-off views. Positions are read
+from its DEF (``build/eco1/pnr/cbus_eco1.def``), and clock figures from the
+reports that ``make eco1`` writes to ``build/eco1/pnr/reports``. ECO 1 moves no
+cell and no pin and keeps the wiring of every clock net, so the pins, macros,
+keep-outs, supply straps and outline are those of the base layout, and the
+``PINS`` section and macro placements of the two DEF files are the same. The
+slow corner is ss, 1.60 V, 100 C and the fast corner ff, 1.95 V, -40 C.
 
 
 Pins
@@ -147,9 +152,10 @@ root inverter of its tree and the divider gates of ``clk_half`` and
 ``clk_qtr`` sit beside the pin. ``clk_ring`` (50.0 ns, asynchronous) enters on
 the west edge at y = 1031.22 um. The chip drives both pins from its clock tree.
 The flow's constraints assume a clkbuf_8 at both pins, and the latencies
-below include its delay, which is 0.130 ns at the slow corner and 0.057 ns at
-the fast corner for ``clk_core`` (``cbus_final.setup.func_slow.txt`` and
-``cbus_final.setup.func_fast.txt`` of ``make final``).
+below include its delay at ``clk_core``, which is 0.127 ns early and 0.140 ns
+late at the slow corner and 0.056 ns early and 0.062 ns late at the fast
+corner (``cbus_eco1.setup.func_slow.txt`` and ``cbus_eco1.setup.func_fast.txt``
+of ``make eco1``).
 
 The insertion delay is measured from the ``clk_core`` pin to every flop and
 macro clock pin, with the derates, on the routed layout with extracted
@@ -162,21 +168,21 @@ The limit is 3.5 ns at both corners.
 ========  =====  ======  =============  =============
 Domain    Sinks  Corner  func           shift
 ========  =====  ======  =============  =============
-clk_core  7363   slow    2.754, 3.379   2.754, 3.379
-clk_half  790    slow    2.664, 3.390   2.664, 3.390
-clk_qtr   264    slow    2.665, 3.364   2.665, 3.364
-clk_ring  296    slow    1.282, 1.448   2.827, 3.155
-clk_core  7363   fast    1.050, 1.286   1.050, 1.286
-clk_half  790    fast    1.008, 1.279   1.008, 1.279
-clk_qtr   264    fast    1.011, 1.260   1.011, 1.260
-clk_ring  296    fast    0.462, 0.530   1.067, 1.198
+clk_core  7363   slow    2.720, 3.372   2.720, 3.372
+clk_half  790    slow    2.693, 3.325   2.693, 3.325
+clk_qtr   264    slow    2.667, 3.380   2.667, 3.380
+clk_ring  296    slow    1.128, 1.305   2.839, 3.196
+clk_core  7363   fast    1.021, 1.298   1.021, 1.298
+clk_half  790    fast    1.003, 1.257   1.003, 1.257
+clk_qtr   264    fast    1.011, 1.267   1.011, 1.267
+clk_ring  296    fast    0.416, 0.491   1.083, 1.228
 ========  =====  ======  =============  =============
 
-The figures are read from ``reports/cbus_final.clocks.slow.txt``,
-``cbus_final.clocks.fast.txt``, ``cbus_final.clocks_shift.slow.txt`` and
-``cbus_final.clocks_shift.fast.txt`` of ``make final``, which also name the
+The figures are read from ``reports/cbus_eco1.clocks.slow.txt``,
+``cbus_eco1.clocks.fast.txt``, ``cbus_eco1.clocks_shift.slow.txt`` and
+``cbus_eco1.clocks_shift.fast.txt`` of ``make eco1``, which also name the
 latest sink of each domain. The late arrivals of one domain spread over at
-most 0.445 ns (``clk_half``, slow). The chip balances the engines' clock at the
+most 0.432 ns (``clk_qtr``, slow). The chip balances the engines' clock at the
 north edge against these latencies, and the hand-off SDC of each corner
 states the arrival at the register that its port delays refer to.
 
@@ -188,16 +194,16 @@ worst skew of each group of pairs in ns, against a limit of 0.6 ns.
 ====================  ======  ==========  ==========  ===========  ===========
 Pairs                 Count   func, slow  func, fast  shift, slow  shift, fast
 ====================  ======  ==========  ==========  ===========  ===========
-clk_core, clk_core    117099  -0.319      -0.100      -0.319       -0.100
-clk_half, clk_half    9349    -0.305      0.127       -0.305       0.127
-clk_qtr, clk_qtr      3117    -0.361      -0.114      -0.361       -0.114
-clk_ring, clk_ring    1744    0.029       -0.017      0.029        -0.017
-clk_core to clk_half  39123   0.272       -0.147      0.272        -0.147
-clk_half to clk_core  1568    0.218       0.125       0.218        0.125
-clk_core to clk_qtr   14234   -0.278      -0.120      -0.278       -0.120
-clk_qtr to clk_core   456     0.308       0.128       0.308        0.128
-clk_ring to clk_core  5468    not timed   not timed   0.115        0.046
-clk_core to clk_ring  69      not timed   not timed   -0.036       -0.031
+clk_core, clk_core    117103  0.247       0.115       0.247        0.115
+clk_half, clk_half    9349    -0.269      0.120       -0.269       0.120
+clk_qtr, clk_qtr      3117    -0.378      -0.123      -0.378       -0.123
+clk_ring, clk_ring    1744    0.054       0.030       0.054        0.030
+clk_core to clk_half  39123   -0.257      -0.130      -0.257       -0.130
+clk_half to clk_core  1568    0.196       0.117       0.196        0.117
+clk_core to clk_qtr   14234   -0.296      -0.119      -0.296       -0.119
+clk_qtr to clk_core   456     0.284       0.123       0.284        0.123
+clk_ring to clk_core  5468    not timed   not timed   -0.065       -0.037
+clk_core to clk_ring  69      not timed   not timed   0.063        0.035
 ====================  ======  ==========  ==========  ===========  ===========
 
 No register pair joins ``clk_half`` and ``clk_qtr``. The ring pairs are timed
@@ -270,23 +276,27 @@ than the budget meets the model with the slack that the block itself shows.
 The model's setup and hold arcs carry the block's derates, but its
 clock-to-output arcs do not. The chip must therefore derate the model as it
 derates any cell, 5% early and late. A top that exempts the model reads every
-output about 0.23 ns too good at the slow corner, for setup and for hold. No
+output about 0.22 ns too good at the slow corner, for setup and for hold. No
 port path passes through an SRAM, so the 10% derate on the macros is not
 missing from the model.
 
 Inside the block an input's delay counts from a register whose clock path
 shares the ``clk_core`` port and the divider gate with the capturing register,
-and the timer takes the pessimism of that shared part back (59 ps at the slow
-corner, 21 ps at the fast corner). A chip path to the model shares nothing
-inside the block, so the model reads that much less slack on the coprocessor
-inputs than the block does.
+and the timer takes the pessimism of that shared part back (60 to 61 ps at
+the slow corner, 21 ps at the fast corner). A chip path to the model shares
+nothing inside the block, so the model reads that much less slack on the
+coprocessor inputs than the block does.
 
-The figures of this section (0.23 ns, 59 ps and 21 ps) come from a run of
-``make handoff`` on an earlier layout; on the layout of ``919867a`` the credit was
-59 ps (slow) and 21 ps (fast) again, and the model agreed with the block within
-5.1 ps on the four ports that the check times. Only the single-clock form of
-these multicycles was run, in the small-top check of ``make handoff``. The
-``-start`` and ``-end`` form against a separate chip clock has not been run.
+The credits are those that the check of ``make eco1_handoff`` reports on
+``qdr0_push_valid`` and ``hash_push_valid`` (59.9 and 61.0 ps slow, 21.0 and
+21.4 ps fast). On the four ports that the check times, the model agreed with
+the block within 8.2 ps. The 0.22 ns is not reported by the check. It was
+found by timing the check's small top at the slow corner once more with the
+derate lifted from the model instance alone, which read ``qdr0_cmd_valid`` and
+``hash_cmd_valid`` 0.218 to 0.225 ns better for setup and for hold, and the
+inputs unchanged. Only the single-clock form of these multicycles was run, in
+the small-top check. The ``-start`` and ``-end`` form against a separate chip
+clock has not been run.
 
 
 Resets
@@ -351,13 +361,15 @@ met4 straps, and the met4 straps join met5. Each macro keeps its supplies on
 its own met4 ring, which is joined by vias from the met5 straps above it.
 
 Static IR drop is held to 3% per rail, with 5 mW assumed for each of the
-eight macros. The last sign-off, on the layout of ``60da900``, measured 0.061%
-(1.1 mV), with the supply fed at all met5 pin shapes, since no bump positions
+eight macros. The sign-off run of ECO 1 (``signoff/cbus_eco1.toml``) measured
+0.061% (1.10 mV) on ``VGND`` and 0.060% (1.09 mV) on ``VPWR``, both at a pull
+buffer, with the supply fed at all met5 pin shapes, since no bump positions
 are given. The figure is an estimate and shows little, because every strap is
 taken as an ideal source along its whole length. The drops of the block and of
 the chip grid add, so the chip must keep its drop up to the block straps
-within the rest of the 3%, about 2.9%. The same sign-off measured 99.1 mW at
-the typical corner with the activity of the testbench's sustained workload.
+within the rest of the 3%, about 2.9%. The same run measured 97.6 mW at the
+typical corner with the activity of the sustained workload of the ECO's
+testbench.
 
 
 Test mode
@@ -410,22 +422,25 @@ takes 560 shift cycles, 22.4 us at 40 ns.
 The chains are stitched by location after placement, so their order is known
 only from the layout. ``make final`` writes it to
 ``build/pnr/7_scan_stitch.chains``, one line a member in scan order, with the
-chain, the domain (or ``lockup``) and the instance name.
+chain, the domain (or ``lockup``) and the instance name. ECO 1 moves no flop
+and leaves the chains as the base stitched them, so release 1.1 uses the
+base's listing, and the table above is counted from it.
 
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views to ``build/handoff`` from the final layout
-and then checks that they agree (``scripts/check_handoff.py``). The check
-compares the LEF pins with the DEF, requires the fast model to be faster than
-the slow one, times each hand-off SDC in a fresh timer session against the
-flow constraints of its mode, holds all coprocessor pins of both
-models to ``clk_core``, and times qdr0 and hash ports of either direction in a
-small top against each model. ``make handoff_bad`` shows it refusing a
-renamed LEF pin, swapped corner models, an SDC that sources a file of the
-sign-off command, an SDC without one port's delay and a model with a port
-timed against ``clk_half``.
+``make eco1_handoff`` writes the views of release 1.1 to ``build/eco1/handoff``
+from the database of ECO 1 and then checks that they agree
+(``scripts/check_handoff.py``). It runs the rules of ``make handoff`` with
+``cbus_eco1`` in place of ``cbus_final``. The check compares the LEF pins with
+the DEF, requires the fast model to be faster than the slow one, times each
+hand-off SDC in a fresh timer session against the flow constraints of its
+mode, holds all coprocessor pins of both models to ``clk_core``, and times
+qdr0 and hash ports of either direction in a small top against each model.
+``make handoff_bad`` shows it refusing a renamed LEF pin, swapped corner
+models, an SDC that sources a file of the sign-off command, an SDC without one
+port's delay and a model with a port timed against ``clk_half``.
 
 .. list-table::
    :header-rows: 1
@@ -437,12 +452,12 @@ timed against ``clk_half``.
    * - ``cbus.gds``
      - merged layout with the kit's cell and SRAM layouts, and the pin shapes
        of met1 to met5 also on the drawing datatype
-     - copy of ``cbus_final.gds`` of ``make gds`` (``flow/gds.py``)
+     - copy of ``cbus_eco1.gds`` of ``make eco1`` (``flow/gds.py``)
    * - ``cbus.lef``
      - abstract with 1,494 pins, obstructions on li1 and met1 to met4 over the
        whole die, and the met5 straps as pins
      - ``flow/handoff.tcl``, abstract view, in the router from
-       ``cbus_final.odb`` without its met5 wires
+       ``cbus_eco1.odb`` without its met5 wires
    * - ``cbus_slow.lib``, ``cbus_fast.lib``
      - timing model of the functional mode at each corner, with arcs against
        ``clk_core`` and ``clk_ring``
@@ -451,11 +466,11 @@ timed against ``clk_half``.
        cell on the clock pins
    * - ``cbus.v``
      - routed netlist, without supply pins, taps or fill
-     - copy of ``cbus_final.v`` of ``make final``
+     - copy of ``cbus_eco1.v`` of ``make eco1``
    * - ``cbus_slow.spef``, ``cbus_fast.spef``
      - extracted parasitics with the kit's max and min rules
-     - copies of ``cbus_final.slow.spef`` and ``cbus_final.fast.spef`` of
-       ``make final``
+     - copies of ``cbus_eco1.slow.spef`` and ``cbus_eco1.fast.spef`` of
+       ``make eco1``
    * - ``cbus_func_slow.sdc``, ``cbus_func_fast.sdc``, ``cbus_shift_slow.sdc``,
        ``cbus_shift_fast.sdc``
      - constraints of each mode at each corner, with port delays referred to a
@@ -466,12 +481,24 @@ timed against ``clk_half``.
    * - ``cbus_clocks_slow.txt``, ``cbus_clocks_fast.txt``
      - skew report of the functional mode, with the insertion delay per domain
        and the skew on each pair of domains
-     - copies of ``reports/cbus_final.clocks.slow.txt`` and
-       ``cbus_final.clocks.fast.txt`` of ``make final``
+     - copies of ``reports/cbus_eco1.clocks.slow.txt`` and
+       ``cbus_eco1.clocks.fast.txt`` of ``make eco1``
+   * - ``cbus_clocks_shift_slow.txt``, ``cbus_clocks_shift_fast.txt``
+     - the same report for the shift mode, with the ring pairs
+     - copies of ``reports/cbus_eco1.clocks_shift.slow.txt`` and
+       ``cbus_eco1.clocks_shift.fast.txt`` of ``make eco1``
+   * - ``cbus_scan_chains.txt``
+     - the scan chains in shift order (see Test mode)
+     - copy of the base's ``build/pnr/7_scan_stitch.chains`` of ``make final``
 
 The models cover the functional mode only. Shift-mode timing at the chip uses
 the shift SDC files with the netlist and SPEF. The netlist lacks supply pins
 and physical cells, so a chip LVS must take the block from its GDS.
+
+``make handoff`` still builds the views of the base layout, without ECO 1, from
+``build/pnr/cbus_final.*`` to ``build/handoff`` with the same check. They are
+not the views of release 1.1. Release 1.0 was handed off from the layout of
+``919867a``, and the Release notes, section Release 1.0, still describe it.
 
 
 Estimates
@@ -490,17 +517,17 @@ on the assumed macro power, and are estimates.
      - Run
    * - every path that starts or ends at a macro pin
      - as reported
-     - the timing reports of ``make final``
-   * - latency and skew at the 16 macro clock pins, including the worst
-       ``clk_core`` pair skew, which ends at a pull buffer's ``clk0``
-     - -0.321 ns slow, -0.101 ns fast
-     - ``reports/cbus_final.clocks.*.txt`` of ``make final``
+     - the timing reports of ``make eco1``
+   * - latency and skew at the 16 macro clock pins, which are sinks of the
+       tables under Clocks
+     - within those tables, no latest sink and no worst pair at a macro
+     - ``reports/cbus_eco1.clocks*.txt`` of ``make eco1``
    * - static IR drop
      - 0.061%
-     - sign-off of the layout of ``919867a``
+     - sign-off run of ECO 1
    * - power with the workload's activity
-     - 99.2 mW
-     - sign-off of the layout of ``919867a``
+     - 97.6 mW
+     - sign-off run of ECO 1
 
 The timing models, the SPEF, the pins and the LEF do not rest on the SRAM
 views, because no port path passes through a macro and the extraction does

@@ -17,6 +17,8 @@ route_ports     ef74dac full sign-off    +0.720     0         +0.031 5,627 (adju
 clock_lines     82f6d9a full sign-off    +0.881     0         +0.063 not recorded      1     34,524 (flow)   463,900
 detour_split    60da900 full sign-off    +0.870     0         +0.068 7,505 (adjusted)  0     34,557          464,268
 closure_modes   919867a full sign-off    +0.791     0         +0.095 not recorded      0     35,731          467,446
+base_spares     7f25626 full sign-off    +1.030     0         +0.086 3,062 (adjusted)  0     37,785          463,149
+eco1            f26ac50 full sign-off    +1.029     0         +0.086 \-                0     37,785          463,149
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
 The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
@@ -44,6 +46,9 @@ Records:
   the result and the insertion delay before and after.
 * ``signoff_trunk.rst``: the two full sign-off runs with the clock lines, the second one
   SIGNOFF PASS.
+* ``spares.rst``: the base with spare cells against release 1.0, and its sign-off.
+* ``eco1.rst``: ECO 1 in metal on that base, the faults its checks found on the way, and its
+  sign-off.
 * ``mutants.rst``: the survivor of sign-off's default mutant draw and the test that now
   catches it.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote on the detour_split
