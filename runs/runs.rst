@@ -47,6 +47,7 @@ Records:
 * ``signoff_trunk.rst``: the two full sign-off runs with the clock lines, the second one
   SIGNOFF PASS.
 * ``spares.rst``: the base with spare cells against release 1.0, and its sign-off.
+* ``release_1_1.rst``: the clean-checkout run of release 1.1, both sign-offs and the ECO's hand-off.
 * ``eco1.rst``: ECO 1 in metal on that base, the faults its checks found on the way, and its
   sign-off.
 * ``mutants.rst``: the survivor of sign-off's default mutant draw and the test that now

@@ -15,3 +15,19 @@ cbus,setup_slack_ns,1.03025
 cbus,synth_cells,24622
 cbus,timed_endpoints,48418
 cbus,wire_length_um,3.11243e+06
+cbus_eco1,bench_cmd_latency_half,6
+cbus_eco1,bench_cmd_per_cycle,1.75
+cbus_eco1,bench_push_per_cycle,1.75
+cbus_eco1,cell_area_um2,463149
+cbus_eco1,core_area_um2,4.98587e+06
+cbus_eco1,die_area_um2,5.08897e+06
+cbus_eco1,excepted_endpoints,1362
+cbus_eco1,exceptions,10
+cbus_eco1,hold_slack_ns,0.085658
+cbus_eco1,max_delays_ns,12
+cbus_eco1,period_ns,12
+cbus_eco1,power_mw,97.596
+cbus_eco1,setup_slack_ns,1.02926
+cbus_eco1,synth_cells,25752
+cbus_eco1,timed_endpoints,48418
+cbus_eco1,wire_length_um,3.11539e+06
