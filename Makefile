@@ -83,6 +83,7 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include grade/grade91.mk
 include tools/check_sim.mk
 include model/model.mk
 
@@ -120,6 +121,7 @@ tree_budget_bad:
 ci:
 	$(MAKE) bench
 	$(MAKE) eco1_ci
+	$(MAKE) grade91_ci
 	$(MAKE) place_global
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
@@ -132,12 +134,13 @@ ci:
 
 # The own checks run whatever the sign-off command says, and the target fails if either failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The base is signed off
-# first and then ECO 1, which starts from the base's final layout.
+# first, then ECO 1, which starts from the base's final layout, and then the 11.0 ns grade.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan_shift scan_shift_bad xprop xprop_bad tree_budget tree_budget_bad check_floorplan \
 	  check_floorplan_routed check_clocks check_clocks_bad || status=1; \
 	$(MAKE) eco1_signoff || status=1; \
+	$(MAKE) grade91_signoff || status=1; \
 	exit $$status
 
 clean:

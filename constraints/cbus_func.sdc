@@ -1,5 +1,17 @@
 # clk_core
-set core_period 12.0
+# The core period sets the speed grade. CORE_PERIOD, a Tcl or an environment variable, gives
+# it in ns; unset, it is the base grade's 12.0 ns. The divided clocks, the coprocessor ports'
+# budgets and the bounds on the crossings and resets follow from it.
+if {[info exists ::CORE_PERIOD] && $::CORE_PERIOD ne ""} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 12.0
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "CORE_PERIOD must be a period in ns, not '$core_period'"
+}
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # divided clocks
@@ -109,8 +121,9 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out]
 # and the held address, data and status words are read only after the level that goes with
 # them has been synchronized. Every path across is bounded to one core period, so that the
 # words settle before that level, two cycles of the receiving clock later, lets them be read.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# The bound follows the grade's core period, the shorter of the two clocks.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Hold is not checked across the asynchronous boundary, since the synchronizers absorb it.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
@@ -121,5 +134,5 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # input delay only gives the timer a clock for them, without which it counts the first
 # synchronizer stages as unconstrained.
 set_input_delay {*}$core_outside 0.0 [get_ports {rst_core_n rst_ring_n}]
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/cbus_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cbus_shift.sdc"]
-
 # The run-time LEF copies add an antenna gate area to every input pin, which the kit's views lack.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -1,6 +1,15 @@
 include = ["signoff/cbus.limits.toml", "signoff/cbus_common.toml"]
 design = "build/eco1/src/design.json"
 
+# The base grade's modes: the constraints' core period is left at its default of 12.0 ns.
+[[mode]]
+name = "func"
+sdc = ["constraints/cbus_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cbus_shift.sdc"]
+
 [files]
 synth = "build/eco1/syn/cbus.v"
 def = "build/eco1/pnr/cbus_eco1.def"
