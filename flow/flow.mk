@@ -233,3 +233,29 @@ repair_planted: $(ROUTE_DETAIL_OUTPUTS)
 	$(MAKE) --no-print-directory PNR_DIR=$(REPAIR_PLANTED_DIR) PNR_THREADS=$(REPAIR_PLANTED_THREADS) $(REPAIR_PLANTED_COPIES:%=-o %) \
 	  $(REPAIR_OUTPUTS:$(PNR_DIR)/%=-o $(REPAIR_PLANTED_DIR)/%) $(REPAIR_PLANTED_REPORTS)
 	python3 scripts/check_clocks.py $(CLOCK_LIMITS) $(REPAIR_PLANTED_REPORTS)
+
+# path classes
+# The report reads the routed layout as it stands and has no rule to build it, so that timing
+# another folder's layout or period (FINAL_BASE, CORE_PERIOD) never restarts a stage.
+.PHONY: path_classes path_classes_bad
+PATH_CLASSES_THREADS ?= 4
+PATH_CLASSES_BAD_DIR = $(BUILD)/path_classes_bad
+path_classes_command = $(PNR_ENV) THREADS=$(PATH_CLASSES_THREADS) FINAL_BASE=$(FINAL_BASE) $(1) $(ROUTER) -exit flow/path_classes.tcl
+
+path_classes:
+	@mkdir -p $(PNR_LOG_DIR)
+	@test -f $(FINAL_BASE).odb -a -f $(FINAL_BASE).slow.spef || { echo "path_classes: no routed layout at $(FINAL_BASE)"; exit 1; }
+	@rm -f $(PNR_DIR)/reports/path_classes.txt
+	@$(call path_classes_command) > $(PNR_LOG_DIR)/path_classes.log 2>&1 || { tail -n 30 $(PNR_LOG_DIR)/path_classes.log; exit 1; }
+	@cat $(PNR_DIR)/reports/path_classes.txt
+
+# A misspelled register pattern and a class that no path joins must each stop the report.
+path_classes_bad:
+	@mkdir -p $(PATH_CLASSES_BAD_DIR)
+	@rm -f $(PATH_CLASSES_BAD_DIR)/reports/path_classes.txt
+	@! $(call path_classes_command,RESULTS_DIR=$(PATH_CLASSES_BAD_DIR) PATH_CLASSES=tests/cases/path_classes_unmatched.txt) \
+	  > $(PATH_CLASSES_BAD_DIR)/path_classes.log 2>&1
+	@grep -q "path class arbitration: no registers match 'g_prot\[\*\].u_port.\*'" $(PATH_CLASSES_BAD_DIR)/path_classes.log
+	@grep -q 'path class grant_reset: no path matches' $(PATH_CLASSES_BAD_DIR)/path_classes.log
+	@test ! -e $(PATH_CLASSES_BAD_DIR)/reports/path_classes.txt
+	@echo "path_classes rejects tests/cases/path_classes_unmatched.txt"
