@@ -147,6 +147,44 @@ chip aligns the real coprocessors' clocks to the phase outputs in the same
 way.
 
 
+Speed grades
+------------
+
+The chip can order the block in two speed grades, the base grade and grade
+91, which differ only in the period of ``clk_core``. Both have the same
+outline, pins (positions, layers and order), function and registers, so the
+chip floorplan takes either grade. Both are release 1.1, and REV reads
+0x0000_0001 in each. The port tables above give the base grade. In grade 91
+the divided clocks and the coprocessor budgets follow the shorter core period,
+while the engine, push, phase, ring and scan budgets, the ring clock and the
+scan clock stay as they are.
+
+=======================================  =======================  =======================
+Port timing                              Base grade               Grade 91
+=======================================  =======================  =======================
+``clk_core`` period                      12.0 ns (83.3 MHz)       11.0 ns (90.9 MHz)
+``clk_half`` period                      24.0 ns                  22.0 ns
+``clk_qtr`` period                       48.0 ns                  44.0 ns
+``clk_ring`` period                      50.0 ns                  50.0 ns
+scan clock in test mode                  40 ns (25 MHz)           40 ns (25 MHz)
+engine command and pull ports            5.4 ns                   5.4 ns
+``push_ready``                           5.4 ns                   5.4 ns
+push outputs                             6.0 ns                   6.0 ns
+``phase_half``, ``phase_qtr``            6.0 ns                   6.0 ns
+coprocessor ports on ``clk_half``        9.6 ns                   8.8 ns
+coprocessor ports on ``clk_qtr``         19.2 ns                  17.6 ns
+ring ports                               20 ns                    20 ns
+scan ports in test mode                  20 ns                    20 ns
+``rst_core_n`` low, at least             8 core cycles (96 ns)    8 core cycles (88 ns)
+``rst_ring_n`` low, at least             1 ring cycle (50 ns)     1 ring cycle (50 ns)
+=======================================  =======================  =======================
+
+The budgets are counted as in section Ports. Throughput, latency and the
+ring frame delay are counted in cycles and are the same in both grades, so a
+command to a half-rate target is presented within 7 core cycles, 84 ns in the
+base grade and 77 ns in grade 91.
+
+
 Engine command port
 -------------------
 

@@ -1086,6 +1086,156 @@ uncertainty included, must be within 5% of the period (-0.6 ns) before the
 flow goes further. Hold is met with 50 ps uncertainty at the fast corner.
 
 
+Speed grades
+------------
+
+The block is built in two speed grades from one design. The base grade runs
+``clk_core`` at 12.0 ns (83.3 MHz), and the figures in the other sections of
+this document belong to it. Grade 91 lays out the function of release 1.1
+again with ``clk_core`` at 11.0 ns (90.9 MHz). It keeps the outline, the pins
+(positions, layers and order), the macro placement and the power grid of the
+base grade, so the chip floorplan takes either grade, and it has a synthesis
+and a layout of its own. A path of grade 91 that could be met only by moving a
+pin is listed as a miss of the grade, and the pin stays where it is.
+
+Selecting a grade
+~~~~~~~~~~~~~~~~~
+
+The core period is the variable ``CORE_PERIOD`` of the functional constraints
+(``constraints/cbus_func.sdc``), in ns, and is 12.0 when it is unset. The
+constraints derive ``clk_half``, ``clk_qtr``, the coprocessor budgets and the
+one-period bounds from it. Synthesis, the layout flow, the hand-off views and
+sign-off all pass the same variable, so every step of a grade is timed at one
+period. The shift mode's constraints have no such variable, since the scan
+clock does not change with the grade. Grade 91 is signed off with
+``signoff/cbus_grade91.toml``, and ``grade/grade91.mk`` builds it in
+``build/grade91/`` from the copy of the sources that ECO 1's patch makes.
+
+Targets
+~~~~~~~
+
+A port budget is given as the delay outside the block and then the block's
+share inside it, as derived in the next section.
+
+==============================================  =========================  =========================
+Target                                          Base grade                 Grade 91
+==============================================  =========================  =========================
+``clk_core`` period                             12.0 ns (83.3 MHz)         11.0 ns (90.9 MHz)
+``clk_half`` period                             24.0 ns                    22.0 ns
+``clk_qtr`` period                              48.0 ns                    44.0 ns
+``clk_ring`` period                             50.0 ns                    50.0 ns
+``scan_clk`` period in ``shift``                40.0 ns                    40.0 ns
+uncertainty, setup and hold                     0.36 ns and 50 ps          0.36 ns and 50 ps
+derate, cells and macros                        5% and 10%                 5% and 10%
+engine command and pull ports                   5.4 and 6.24 ns            5.4 and 5.24 ns
+push outputs                                    6.0 and 5.64 ns            6.0 and 4.64 ns
+phase outputs, scan ports in ``func``           6.0 and 5.64 ns            6.0 and 4.64 ns
+half-rate coprocessor ports                     9.6 and 14.0 ns            8.8 and 12.84 ns
+hash ports                                      19.2 and 28.4 ns           17.6 and 26.04 ns
+ring ports                                      20 and 29.6 ns             20 and 29.6 ns
+every port in ``shift``                         20 and 19.64 ns            20 and 19.64 ns
+reset pins, maximum delay                       12.0 ns                    11.0 ns
+ring crossings, maximum delay                   12.0 ns                    11.0 ns
+``rst_core_n`` minimum low time                 96 ns                      88 ns
+insertion delay, both modes and corners         3.5 ns                     3.5 ns
+skew, both modes and corners                    0.6 ns                     0.6 ns
+worst setup slack at placement                  -0.6 ns                    -0.55 ns
+utilization at global placement                 45.5% to 46.5%             45.5% to 46.5%
+commands and pushed words per core cycle        1.75 each, at least        1.75 each, at least
+half-rate command latency                       7 core cycles, at most     7 core cycles, at most
+==============================================  =========================  =========================
+
+The engine side of the engine command, pull and push paths does not get
+faster with the core clock of the block. Those ports therefore keep 5.4 ns and
+6.0 ns outside, and the share inside shrinks by the whole 1.0 ns. The
+coprocessor ports keep 40% of their own period, and the ring ports keep 20 ns
+of the ring clock, which is the same in both grades. Every bound derived from
+the core period moves with it, as the bound of one core period on the reset
+pins and the ring crossings does.
+
+Two kinds of bound are not shares of the core period and stay as they are.
+The phase outputs, and the scan ports in ``func``, take the push buses' split
+of 6.0 ns outside. In ``shift`` every port gets half of the 40 ns scan period
+that the tester sets. Hold must be met with 50 ps uncertainty at the fast
+corner in both grades.
+
+Throughput and latency are counted in core cycles, so their goals do not
+change. The half-rate command latency of 7 core cycles is 77 ns in grade 91.
+The placement gate is 5% of the period. The utilization band is that of the
+floorplan check, and the cell area of grade 91 may grow only as far as its
+upper end. From the 46.09% of the base grade that leaves about 20,000 um2
+(0.41% of the 4,985,873 um2 core) for the cell area that the faster synthesis
+adds. The first global placement of grade 91 (``build/grade91``, from the work
+tree before commit 478cd92) gave 46.14%, about 18,000 um2 below the upper end.
+
+Budgets at 11.0 ns
+~~~~~~~~~~~~~~~~~~
+
+=====================================================  ========================================================
+Path                                                   Budget at ss, 11 ns
+=====================================================  ========================================================
+engine input pin to its capture register               11 - 5.4 - 0.36 = 5.24 ns, less setup and skew
+register to ``cmd_ready`` and pull outputs             5.24 ns
+register to push and phase outputs                     11 - 6.0 - 0.36 = 4.64 ns
+scan pins in ``func``                                  11 - 6.0 - 0.36 = 4.64 ns
+valid and ready inputs to enables and clock gates      5.24 ns, less setup
+registered requests to registered grants               one cycle, with scan flop, 5% derate and 0.36 ns uncertainty
+grant to bus register across the block                 one cycle
+push buffer ``dout1`` to capture register              5.5 ns from the falling edge, less the derated macro delay
+coprocessor pin to register                            22 - 8.8 - 0.36 = 12.84 ns (half), 44 - 17.6 - 0.36 = 26.04 ns (quarter)
+register to coprocessor pin                            the same
+ring pin to register                                   50 - 20 - 0.36 = 29.6 ns
+reset pins to their synchronizers                      11 ns, ignoring clock latency
+ring request fields and read data across the crossing  11 ns, ignoring clock latency
+scan pins in shift mode                                40 - 20 - 0.36 = 19.64 ns
+=====================================================  ========================================================
+
+The logic between registers loses the same 1.0 ns and is kept to about 7 ns
+of cells at the slow corner. The divided clocks are high for half a core
+period, 5.5 ns, which is still far above the macros' minimum pulse width. A
+target-side pull buffer read has 16.5 ns from the falling edge of ``clk_half``
+to the next rising edge (38.5 ns on ``clk_qtr``).
+
+With Tc = 11 ns in the steps of section Frame delay, the responder raises the
+acknowledge by a + 77 ns + dq and drops it by a + 5 + 44 ns + dq + da. Both
+are earlier than in the base grade, so every step reaches the same ring edge,
+D stays 14, and the 4.0 ns limits on the request and acknowledge datapaths
+stay.
+
+``rst_core_n`` is held low for 8 core periods, 88 ns, which is still two
+periods of the 44 ns hash clock. One ring period of ``rst_ring_n`` covers the
+three core periods (33 ns) that the responder clear needs.
+
+Spare cells and revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Grade 91 has the spare cell plan of the base grade (section Spare cells),
+with the same register and general groups and the same kinds and counts of
+cells in each, placed by ``flow/spares.tcl`` with the same settings. The
+anchors and the grid groups follow the placement of the grade. In the first
+placement of the grade (``build/grade91``, from the work tree before commit
+478cd92) the grid rule gave six groups where the base grade has five, which
+makes 19 groups and 369 gates.
+
+REV reads 0x0000_0001 in grade 91 as in release 1.1. The value is part of the
+synthesized read logic, since the grade is synthesized from the RTL of
+release 1.1, and no spare drives it. A later metal-only change of the
+grade sets another value with the spares of the register groups at the csr
+and the ring responder, in the way that ECO 1 added REV to the base
+(``eco/eco1_edit.tcl``). Spares decode a read of 0x05, and every read data
+bit whose value changes gets a spare gate in front of its capture register.
+While REV is read, that gate gives the bit a tie output of its group, HI for
+1 and LO for 0, and otherwise it passes the bit's old input. An a21o serves a
+bit that becomes 1, as in ECO 1, and a mux2 serves bit 0 if it becomes 0.
+Such a change takes at most 14 gates, the six of the decode in ECO 1 and one
+for each bit.
+
+Layout settings of grade 91
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Grade 91 uses the base's flow settings in ``flow/settings.tcl``.
+
+
 Estimates
 ---------
 

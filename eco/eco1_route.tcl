@@ -81,7 +81,8 @@ foreach net [$block getNets] {
 puts "eco1: $held nets held, $converted of them near the change kept as special shapes"
 
 # routing of the changed nets alone
-# They stay on met1 and met2, so that met3 and above keep the base's wires exactly.
+# They route on met1 to met3, because on met1 and met2 alone the or2 gates' wires gave a
+# slew of 0.85 ns. No new wire goes above met3, so via4 and met5 keep the base's shapes.
 set bottom_layer met1
 set top_layer met3
 set_routing_layers -signal $bottom_layer-$top_layer
