@@ -1233,7 +1233,20 @@ for each bit.
 Layout settings of grade 91
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Grade 91 uses the base's flow settings in ``flow/settings.tcl``.
+Grade 91 uses the base's flow settings in ``flow/settings.tcl`` (floorplan,
+pins, grid, placement density, spares, scan, clock lines and pads, repair
+margins and routing), read with ``CORE_PERIOD`` set to 11.0, and one setting of
+its own. In the grade the pull engine's bus gate clocks 47 registers up to
+1,040 um apart, from the row between the two macro rows to the north band. The
+tree builder's own leaf clusters of two to seven sinks stacked five levels
+below that gate, and its latest sink came 3.554 ns after the ``clk_core`` pin
+at the slow corner, 0.054 ns over the limit. Every other tap is padded up to
+the latest branch, so that branch sets the insertion delay of the whole tree.
+``clock_leaf_clusters`` therefore gives the tree builder leaf clusters of up
+to 32 sinks within 300 um in the grade, which bounds a leaf's load at about
+the drive of one clkinv_16 over a 300 um span. The placement estimate of that
+branch fell from 3.557 ns to 3.442 ns. The base grade keeps the builder's own
+clusters.
 
 
 Estimates

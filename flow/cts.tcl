@@ -71,7 +71,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # leaves below the taps
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $clock_tap_nets
+set cluster_args {}
+if {[llength $clock_leaf_clusters]} {
+  lassign $clock_leaf_clusters cluster_sinks cluster_diameter
+  set cluster_args [list -sink_clustering_size $cluster_sinks -sink_clustering_max_diameter $cluster_diameter]
+}
+clock_tree_synthesis {*}$::env(CTS_ARGS) {*}$cluster_args -clk_nets $clock_tap_nets
 
 read_constraints_with_tree
 

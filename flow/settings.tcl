@@ -5,6 +5,13 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
+# speed grade
+# CORE_PERIOD selects the grade, as in the constraints, and is 12.0 ns when unset.
+set core_period 12.0
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+  set core_period $::env(CORE_PERIOD)
+}
+
 # design
 set top cbus
 set pull_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -143,6 +150,12 @@ set clock_buffer_steps {
   sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 }
 set clock_skew_limit 0.6
+
+# Leaf clusters of the tree builder, as sinks and diameter in um, or empty for its own. In the
+# 11.0 ns grade the pull engine's bus gate clocks registers up to 1,040 um apart, and the
+# builder's own clusters of two to seven sinks stacked five levels below it, 0.05 ns over
+# the insertion limit. Clusters of up to 32 sinks within 300 um take 0.11 ns off that branch.
+set clock_leaf_clusters [dict get {12.0 {} 11.0 {32 300}} $core_period]
 set clock_line_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_even_cell sky130_fd_sc_hd__clkbuf_16
