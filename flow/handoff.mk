@@ -10,7 +10,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,cbus.gds cbus.lef cbus_slow.lib cbus
   cbus_slow.spef cbus_fast.spef cbus_clocks_slow.txt cbus_clocks_fast.txt cbus_clocks_shift_slow.txt \
   cbus_clocks_shift_fast.txt cbus_scan_chains.txt) $(HANDOFF_MODE_SDCS)
 
-.PHONY: handoff handoff_bad
+.PHONY: handoff handoff_bad handoff_grade_bad
 
 # One session a view, with the router and the stage environment of the flow.
 define run_handoff
@@ -37,7 +37,7 @@ corner_libs = $(if $(filter fast,$(1)),$(PNR_LIBS_FAST),$(PNR_LIBS))
 define pick_references
 @mkdir -p $(HANDOFF_DIR)/logs
 @echo "handoff refs $(1) $(2): log in $(HANDOFF_DIR)/logs/refs_$(1)_$(2).log"
-@MODE=$(1) CORNER=$(2) LEF_FILES="$(PNR_LEFS)" LIB_FILES="$(call corner_libs,$(2))" DEF_FILE=$(FINAL_BASE).def \
+@$(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD) )MODE=$(1) CORNER=$(2) LEF_FILES="$(PNR_LEFS)" LIB_FILES="$(call corner_libs,$(2))" DEF_FILE=$(FINAL_BASE).def \
   SPEF_FILE=$(FINAL_BASE).$(2).spef SDC_FILE=constraints/cbus_$(1).sdc OUT_FILE=$@ \
   $(OPENROAD) -threads $(HANDOFF_REFS_THREADS) -no_init -exit flow/handoff_refs.tcl \
   > $(HANDOFF_DIR)/logs/refs_$(1)_$(2).log 2>&1 || (tail -n 30 $(HANDOFF_DIR)/logs/refs_$(1)_$(2).log; exit 1)
@@ -89,7 +89,8 @@ $(HANDOFF_DIR)/cbus_scan_chains.txt: $(HANDOFF_CHAINS)
 	cp $< $@
 
 # view check
-check_handoff = python3 scripts/check_handoff.py --top $(TOP) --def $(FINAL_BASE).def \
+# The timer sessions of the check read the flow's constraints, so they get the core period too.
+check_handoff = $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD) )python3 scripts/check_handoff.py --top $(TOP) --def $(FINAL_BASE).def \
   --lef $(1) --slow-lib $(2) --fast-lib $(3) --netlist $(HANDOFF_DIR)/cbus.v --clock clk_core --clock clk_ring \
   $(foreach corner,$(CORNERS),--spef $(corner) $(HANDOFF_DIR)/cbus_$(corner).spef) $(filter %.gds %.txt,$(HANDOFF_VIEWS))
 
@@ -105,9 +106,13 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),--sdc
 HANDOFF_DIVIDED = --divided 'qdr0_*' --divided 'qdr1_*' --divided 'dram_*' --divided 'hash_*' \
   --model-port qdr0_push_valid --model-port qdr0_cmd_valid --model-port hash_push_valid --model-port hash_cmd_valid
 
-handoff: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py
+# A layout that must drop into another's floorplan names that layout's abstract in
+# HANDOFF_SAME_ABSTRACT, and a speed grade's SDC files must state its core period.
+handoff_grade_options = $(if $(CORE_PERIOD), --core-period $(CORE_PERIOD))$(if $(HANDOFF_SAME_ABSTRACT), --same-abstract $(HANDOFF_SAME_ABSTRACT))
+
+handoff: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py $(HANDOFF_SAME_ABSTRACT)
 	$(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) \
-	  $(HANDOFF_TIMING) $(handoff_sdcs) $(HANDOFF_DIVIDED) --work $(HANDOFF_DIR)/check
+	  $(HANDOFF_TIMING) $(handoff_sdcs) $(HANDOFF_DIVIDED) --work $(HANDOFF_DIR)/check$(handoff_grade_options)
 
 # The check must refuse a LEF with one pin renamed, the two models given the wrong way round, an
 # SDC that sources a helper beside it, an SDC without the delay of one port, and a model that
@@ -143,3 +148,23 @@ handoff_bad: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py
 	grep -q 'slow: qdr0_push_valid setup slack .* ns in the block, none against the model' $(HANDOFF_BAD_DIR)/half_clock.log
 	@echo "check_handoff rejects tests/cases/handoff_pin_renamed.sed, swapped corner models," \
 	  "tests/cases/handoff_sdc_helper.sed, tests/cases/handoff_sdc_port_dropped.sed and tests/cases/handoff_model_half_clock.sed"
+
+# The grade checks must refuse a copy of the abstract with cmd_valid[3] one track east of the
+# reference abstract's, and a functional SDC that states the base's core period.
+handoff_grade_bad: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py $(HANDOFF_SAME_ABSTRACT)
+	@test -n "$(HANDOFF_SAME_ABSTRACT)" -a -n "$(CORE_PERIOD)" \
+	  || { echo "handoff_grade_bad needs HANDOFF_SAME_ABSTRACT and CORE_PERIOD"; exit 1; }
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	awk -f tests/cases/handoff_pin_moved.awk $(HANDOFF_DIR)/cbus.lef > $(HANDOFF_BAD_DIR)/cbus_pin_moved.lef
+	! cmp -s $(HANDOFF_DIR)/cbus.lef $(HANDOFF_BAD_DIR)/cbus_pin_moved.lef
+	! $(call check_handoff,$(HANDOFF_BAD_DIR)/cbus_pin_moved.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) \
+	  --same-abstract $(HANDOFF_SAME_ABSTRACT) > $(HANDOFF_BAD_DIR)/pin_moved.log 2>&1
+	grep 'pin cmd_valid\[3\] differs from the reference abstract' $(HANDOFF_BAD_DIR)/pin_moved.log
+	sed -f tests/cases/handoff_sdc_base_period.sed $(HANDOFF_DIR)/cbus_func_slow.sdc > $(HANDOFF_BAD_DIR)/cbus_func_slow_base_period.sdc
+	grep -q '^create_clock -name clk_core -period 12.0000 ' $(HANDOFF_BAD_DIR)/cbus_func_slow_base_period.sdc
+	! $(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) $(HANDOFF_TIMING) \
+	  --sdc func slow $(HANDOFF_BAD_DIR)/cbus_func_slow_base_period.sdc --core-period $(CORE_PERIOD) \
+	  --work $(HANDOFF_BAD_DIR)/base_period > $(HANDOFF_BAD_DIR)/base_period.log 2>&1
+	grep 'cbus_func_slow_base_period.sdc: clk_core has a period of 12 ns, not ' $(HANDOFF_BAD_DIR)/base_period.log
+	@echo "check_handoff rejects tests/cases/handoff_pin_moved.awk against $(HANDOFF_SAME_ABSTRACT)" \
+	  "and tests/cases/handoff_sdc_base_period.sed at $(CORE_PERIOD) ns"

@@ -78,8 +78,16 @@ grade91_signoff: grade91_layout
 grade91_repair_planted: grade91_layout
 	$(GRADE91_MAKE) repair_planted
 
-grade91_handoff: grade91_layout
-	$(GRADE91_MAKE) handoff
+# The grade's abstract must repeat the base's outline and pin shapes, so that the chip's
+# floorplan takes either grade.
+GRADE91_SAME_ABSTRACT := $(HANDOFF_DIR)/cbus.lef
+
+grade91_handoff: grade91_layout $(GRADE91_SAME_ABSTRACT)
+	$(GRADE91_MAKE) handoff HANDOFF_SAME_ABSTRACT=$(GRADE91_SAME_ABSTRACT)
+
+.PHONY: grade91_handoff_bad
+grade91_handoff_bad: grade91_layout $(GRADE91_SAME_ABSTRACT)
+	$(GRADE91_MAKE) handoff_grade_bad HANDOFF_SAME_ABSTRACT=$(GRADE91_SAME_ABSTRACT) HANDOFF_BAD_DIR=$(GRADE91_DIR)/handoff_bad
 
 # any of the flow's targets on the grade, as in make grade91_run GRADE91_GOALS=cts
 GRADE91_GOALS ?= place_detail

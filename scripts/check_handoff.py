@@ -217,7 +217,7 @@ def read_lef(path, top):
 
 
 def read_lef_macro(tokens, position, name, path):
-    macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "supplies": {}}
+    macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "supplies": {}, "shapes": {}}
     while True:
         token = tokens[position]
         if token == "END":
@@ -226,7 +226,8 @@ def read_lef_macro(tokens, position, name, path):
             return macro, position + 2
         if token == "PIN":
             pin = tokens[position + 1]
-            direction, use, position = read_lef_pin(tokens, position + 2, pin, path)
+            direction, use, ports, position = read_lef_pin(tokens, position + 2, pin, path)
+            macro["shapes"][pin] = (direction, use, ports)
             if use in ("POWER", "GROUND"):
                 macro["supplies"][pin] = use
             else:
@@ -246,6 +247,7 @@ def read_lef_macro(tokens, position, name, path):
 def read_lef_pin(tokens, position, name, path):
     direction = None
     use = "SIGNAL"
+    ports = []
     while True:
         token = tokens[position]
         if token == "END":
@@ -253,9 +255,10 @@ def read_lef_pin(tokens, position, name, path):
                 raise ViewError(f"{path}: PIN {name} closed by END {tokens[position + 1]}")
             if direction is None:
                 raise ViewError(f"{path}: PIN {name} has no DIRECTION")
-            return direction, use, position + 2
+            return direction, use, sorted(ports), position + 2
         if token == "PORT":
-            position = tokens.index("END", position) + 1
+            shapes, position = read_lef_port(tokens, position + 1, name, path)
+            ports.append(shapes)
             continue
         words, position = read_statement(tokens, position)
         if words[0] == "DIRECTION":
@@ -264,6 +267,87 @@ def read_lef_pin(tokens, position, name, path):
                 raise ViewError(f"{path}: PIN {name} has DIRECTION {' '.join(words[1:])}")
         elif words[0] == "USE":
             use = words[1]
+
+
+# Each shape is kept as its layer, its kind and its points in units of 0.1 nm, so that two
+# abstracts compare exactly whatever their number format.
+def read_lef_port(tokens, position, pin, path):
+    layer = None
+    shapes = []
+    while tokens[position] != "END":
+        words, position = read_statement(tokens, position)
+        if words[0] == "LAYER":
+            layer = words[1]
+            continue
+        if words[0] in ("RECT", "POLYGON", "PATH", "VIA"):
+            if layer is None and words[0] != "VIA":
+                raise ViewError(f"{path}: PIN {pin} has a {words[0]} before any LAYER")
+            numbers = [word for word in words[1:] if re.fullmatch(r"-?[0-9.]+", word)]
+            others = [word for word in words[1:] if word not in numbers]
+            points = [round(float(number) * 10000) for number in numbers]
+            if words[0] == "RECT" and len(points) == 4:
+                x0, y0, x1, y1 = points
+                points = [min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)]
+            shapes.append((layer or "", words[0], tuple(points), tuple(others)))
+        elif words[0] != "CLASS":
+            raise ViewError(f"{path}: PIN {pin} has a port statement {words[0]} that cannot be read")
+    return tuple(sorted(shapes)), position + 1
+
+
+def decimal_text(value, places=0):
+    text = f"{value:.4f}".rstrip("0")
+    return text + "0" * (places - len(text.split(".")[1])) if places else text.rstrip(".")
+
+
+def shape_text(shape):
+    layer, kind, points, others = shape
+    return " ".join([layer, kind] + [decimal_text(point / 10000) for point in points] + list(others))
+
+
+# The chip's floorplan depends on the outline and the pin shapes alone. Antenna figures and
+# obstructions follow each layout's own wiring and are not compared.
+def compare_abstract(macro, path, reference, reference_path):
+    problems = []
+    for label, key in (("SIZE", "size"), ("ORIGIN", "origin")):
+        ours, theirs = macro[key], reference[key]
+        if any(abs(a - b) > 0.00005 for a, b in zip(ours, theirs)):
+            problems.append(f"{path}: {label} {decimal_text(ours[0])} {decimal_text(ours[1])} differs from the reference "
+                            f"{reference_path}, {decimal_text(theirs[0])} {decimal_text(theirs[1])}")
+    differing = []
+    for name in list(reference["shapes"]) + [name for name in macro["shapes"] if name not in reference["shapes"]]:
+        if name not in macro["shapes"]:
+            differing.append((name, "missing from the abstract"))
+            continue
+        if name not in reference["shapes"]:
+            differing.append((name, "not in the reference"))
+            continue
+        direction, use, ports = macro["shapes"][name]
+        reference_direction, reference_use, reference_ports = reference["shapes"][name]
+        if (direction, use) != (reference_direction, reference_use):
+            differing.append((name, f"{direction} {use}, in the reference {reference_direction} {reference_use}"))
+            continue
+        layers = sorted({shape[0] for port in ports for shape in port})
+        reference_layers = sorted({shape[0] for port in reference_ports for shape in port})
+        if layers != reference_layers:
+            differing.append((name, f"on {' '.join(layers)}, in the reference on {' '.join(reference_layers)}"))
+            continue
+        if ports != reference_ports:
+            shapes = {shape for port in ports for shape in port}
+            reference_shapes = {shape for port in reference_ports for shape in port}
+            extra = sorted(shapes - reference_shapes)
+            lacking = sorted(reference_shapes - shapes)
+            if extra or lacking:
+                found = shape_text(extra[0]) if extra else "none"
+                wanted = shape_text(lacking[0]) if lacking else "none"
+                differing.append((name, f"shape {found}, in the reference {wanted}"))
+            else:
+                differing.append((name, f"{len(ports)} ports, in the reference {len(reference_ports)}"))
+    if differing:
+        name, reason = differing[0]
+        problems.append(f"{path}: pin {name} differs from the reference abstract {reference_path}: {reason}")
+        if len(differing) > 1:
+            problems.append(f"{path}: {len(differing)} of {len(reference['shapes'])} pins differ from the reference abstract")
+    return problems
 
 
 # netlist
@@ -806,12 +890,20 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--tolerance", type=float, default=0.003, help="ns between flow and hand-off port slacks")
     parser.add_argument("--model-tolerance", type=float, default=0.010, help="ns between model and block port slacks")
+    parser.add_argument("--same-abstract", metavar="LEF",
+                        help="abstract of another layout of the block whose outline (SIZE, ORIGIN) and pins (name, direction, "
+                             "use, layers and port shapes) the LEF must repeat, so that both drop into one floorplan. Antenna "
+                             "figures and obstructions follow each layout's own wiring and are not compared.")
+    parser.add_argument("--core-period", type=float, metavar="NS",
+                        help="period of the first --clock that every functional hand-off SDC must state")
     parser.add_argument("views", nargs="*", help="further views that must exist: GDS, reports")
     args = parser.parse_args()
 
     problems = []
     sdc_paths = [path for _, _, path in args.sdc]
     named = [args.lef, args.slow_lib, args.fast_lib, args.netlist] + sdc_paths + [path for _, path in args.spef] + args.views
+    if args.same_abstract:
+        named.append(args.same_abstract)
     for path in named:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             problems.append(f"{path}: missing or empty")
@@ -858,6 +950,31 @@ def main():
     if abs(macro["origin"][0] + x0) > tolerance or abs(macro["origin"][1] + y0) > tolerance:
         problems.append(f"LEF ORIGIN {macro['origin']} does not move the die corner ({x0}, {y0}) to zero")
     print(f"size: {width} x {height} um, as the DEF die")
+
+    # outline and pins of another layout
+    if args.same_abstract:
+        reference = read_lef(args.same_abstract, args.top)
+        found = compare_abstract(macro, args.lef, reference, args.same_abstract)
+        problems += found
+        if not found:
+            shapes = sum(len(port) for _, _, ports in macro["shapes"].values() for port in ports)
+            print(f"abstract: outline and {len(macro['shapes'])} pins with {shapes} port shapes as in {args.same_abstract}")
+
+    # clock periods
+    for mode, corner, path in args.sdc:
+        handoff = read_handoff_sdc(path)
+        periods = dict(handoff["clocks"])
+        for name, (master, ratio) in handoff["generated"].items():
+            if master in periods:
+                periods[name] = ratio * periods[master]
+        print(f"{mode} at {corner}: " + ", ".join(f"{name} {decimal_text(period, 1)} ns" for name, period in sorted(periods.items())))
+        if args.core_period is not None and mode == "func":
+            core = handoff["clocks"].get(args.clock[0] if args.clock else None)
+            if core is None or abs(core - args.core_period) > 0.00005:
+                problems.append(f"{path}: {args.clock[0] if args.clock else 'the core clock'} has a period of "
+                                f"{'none' if core is None else decimal_text(core)} ns, not {decimal_text(args.core_period)} ns")
+    if args.core_period is not None and not any(mode == "func" for mode, _, _ in args.sdc):
+        problems.append("no functional hand-off SDC to hold to the core period")
 
     # clock pins
     for corner, model in models.items():

@@ -1,0 +1,1 @@
+s/^\(create_clock -name clk_core -period \)[0-9.]*/\112.0000/
