@@ -7,6 +7,8 @@ failing case worked through the plan, and the plan was fixed before the RTL
 was written. A second review of the plan gave cases that are R11 to R13 and R17
 to R19, and the review of the clock distribution as built added R14 to R16.
 R20 to R24 are the hazards that the checks of ECO 1 found while it was made.
+R25 to R30 were found while speed grade 91 was built, and their figures come
+from layouts of the grade made from the work tree before its release.
 The last column names the testbench run, by the name that sign-off gives it
 from its arguments (``test=NAME``), or the flow result that covers each
 finding.
@@ -305,6 +307,73 @@ finding.
        rebuilt from the floorplan and its DEF was identical to the signed-off
        one.
      - ``make final`` after ``make eco1_synth`` reports every stage unchanged
+   * - R25
+     - medium
+     - The first placement of grade 91 at 11.0 ns had a worst setup slack of
+       -0.699 ns after detailed placement, against the grade's gate of
+       -0.55 ns, on the engine pull port path from ``pull_data_valid[7]`` to
+       ``u_pull.pull_data_ready[4]``. The accept term ORs the eight
+       ``pull_data_valid`` pins, which are spread along the north edge (this
+       pin at x 2,714 um, an and3 of the path at x 1,725 um), through
+       minimum-size gates that are sized only after the clock tree.
+     - None in synthesis. The flow went on, and the repair after the tree
+       closed the path. Its slack in the first layout was +0.168 ns after
+       the tree, +0.303 ns at global routing and +0.265 ns after detailed
+       routing.
+     - stage reports ``6_place_detail``, ``8_cts`` and ``9_route_global`` of
+       the grade (``build/grade91``), sign-off ``slack`` of ``cbus_grade91``,
+       ``make path_classes``
+   * - R26
+     - high
+     - In the first layout of grade 91 the latest clock sink,
+       ``u_pull.pbuf_wr_addr[2]``, was 3.554 ns after the ``clk_core`` pin at
+       the slow corner in both modes, 0.054 ns over the 3.5 ns limit. The
+       pull engine's bus gate clocks 47 registers up to 1,040 um apart,
+       between the south macro row and the north band, and the tree
+       builder's own leaf clusters of two to seven sinks stacked five levels
+       below the gate. Every other tap is padded up to that branch.
+     - Leaf clusters of up to 32 sinks within 300 um in the 11.0 ns grade
+       (``clock_leaf_clusters`` in ``flow/settings.tcl``, passed on by
+       ``flow/cts.tcl``). The branch came to 3.442 ns by the placement
+       estimate in a trial of the clock tree stage.
+     - ``make check_clocks`` on the grade and its bad inputs, in
+       ``grade91_checks`` and ``make signoff``
+   * - R27
+     - medium
+     - Included sign-off files cannot override each other, so a mode table
+       with the grade's period could not stay in ``signoff/cbus_common.toml``.
+     - The mode tables moved into each configuration. The base and ECO 1
+       give no variables, and the grade gives ``CORE_PERIOD`` = 11.0 on the
+       functional mode.
+     - ``signoff validate`` of all three configurations, the record check of
+       the base's sign-off
+   * - R28
+     - high
+     - A make call on the grade's layout folder without the grade's
+       variables rewrote that folder's stage command files with the base
+       netlist and period, since make writes them when it reads the flow's
+       rules. The next make of the grade would then have laid out the base
+       netlist there.
+     - Every step of the grade runs through the grade's own inner make
+       (``grade91_run`` and the other ``grade91_*`` targets), and the path
+       classes target has no rule that builds a layout.
+     - ``make grade91_layout`` reports every stage kept after such a call
+   * - R29
+     - low
+     - The spare grid rule follows the placement, and grade 91 got six grid
+       groups where the base has five, which makes 19 groups and 369 gates
+       against 18 and 351.
+     - None. The rules, and the kinds and counts of cells in each group,
+       are those of the specification, section Spare cells.
+     - ``reports/6_place_detail.spares.txt`` of the grade
+   * - R30
+     - low
+     - The changed comment in ECO 1's routing script changes the hash of
+       ``eco/eco1_route.tcl``, so make redoes ECO 1's routing and the stages
+       after it.
+     - None. The script's commands are unchanged, and the ECO's wiring check
+       compares the result with the base again.
+     - ``make eco1_wiring`` in ``make signoff``
 
 Three points were left to the design, with no fault found in the plan. A
 core-side counter that samples a half-rate credit must count it once, not once

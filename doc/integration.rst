@@ -500,6 +500,58 @@ and physical cells, so a chip LVS must take the block from its GDS.
 not the views of release 1.1. Release 1.0 was handed off from the layout of
 ``919867a``, and the Release notes, section Release 1.0, still describe it.
 
+Grade 91
+~~~~~~~~
+
+``make grade91_handoff`` writes the same files for grade 91 to
+``build/grade91/handoff`` from the grade's final layout
+(``build/grade91/pnr/cbus_final.*``) with ``clk_core`` at 11.0 ns. Every
+session that reads the flow's constraints is given the core period: the model
+and SDC writers through the flow's stage environment, and the reference
+register picker and the timer sessions of the check through the hand-off
+rules. Each timing model is written in a session that reads the cell library
+and parasitics of its own corner only. The chip clocks qdr0, qdr1 and dram at
+22.0 ns and hash at 44.0 ns for this grade, with the same phase outputs and
+multicycles as in the base grade.
+
+The check of the grade also compares its abstract with the base's
+(``build/handoff/cbus.lef``, which ``make handoff`` writes and
+``make grade91_handoff`` builds first). The SIZE and ORIGIN must be the same,
+and so must every pin's name, direction, use, layers and port shapes, so that
+the chip's floorplan takes either grade. Antenna figures and obstructions
+follow each layout's own wiring and are not compared. The check also requires
+each functional hand-off SDC to give ``clk_core`` the grade's period.
+``make grade91_handoff_bad`` shows it refusing a copy of the grade's abstract
+with ``cmd_valid[3]`` moved 0.46 um east, which it names, and a functional SDC
+that states the base's 12.0 ns.
+
+The grade's figures below come from ``make grade91_handoff`` and
+``make grade91_handoff_bad`` run in the work tree at ``d94859b``, on the
+grade's layout and the base's abstract built for that commit. The changes that
+add the abstract and period checks (the hand-off rules,
+``scripts/check_handoff.py``, ``grade/grade91.mk`` and two test inputs) and
+edits to the Design review and Release notes documents were not committed at
+the time. The release 1.1 figures come from the check of
+``make eco1_handoff``.
+
+========================================================  ===================  ===================
+Figure                                                    Release 1.1          Grade 91
+========================================================  ===================  ===================
+``clk_core``, ``clk_half``, ``clk_qtr``                   12.0, 24.0, 48.0 ns  11.0, 22.0, 44.0 ns
+coprocessor budgets, half and quarter rate                9.6, 19.2 ns         8.8, 17.6 ns
+bound on reset pins and ring crossings                    12.0 ns              11.0 ns
+port slacks, flow SDC against hand-off SDC                within 0.2 ps        within 2.3 ps
+credit on ``qdr0_push_valid``, ``hash_push_valid``, slow  59.9, 61.0 ps        59.6, 59.3 ps
+the same, fast                                            21.0, 21.4 ps        20.9, 20.8 ps
+model against the block, four ports                       within 8.2 ps        within 4.7 ps
+pins and port shapes as the base's abstract               not compared         1,494 and 1,687
+========================================================  ===================  ===================
+
+The 2.3 ps of the grade is on the hash ports in the functional mode at the
+slow corner, against a tolerance of 3 ps. Every other group of ports agreed
+within 0.3 ps. The check, run by hand on the abstracts of the base and of
+ECO 1, found them the same and refused the moved pin in a copy of either.
+
 
 Estimates
 ---------

@@ -1,6 +1,104 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds speed grade 91 to release 1.1. The grade is the function of release 1.1,
+built from the copy of the sources that ECO 1's patch makes, laid out again with
+``clk_core`` at 11.0 ns (90.9 MHz). It keeps the outline, pins, macro placement and power
+grid of the base grade, so the chip floorplan takes either grade, and it has a synthesis and
+a layout of its own. The README names the release commit and the runs that signed off the
+base, ECO 1 and the grade.
+
+Changes
+~~~~~~~
+
+* Speed grade 91, described in the specification, section Speed grades, and built as below.
+  ``make signoff`` now signs off the base, ECO 1 and the grade, and ``make ci`` runs the
+  grade's lock, design and bench checks beside those of the other two.
+* The constraints take the core period in ns from ``CORE_PERIOD``, and it is 12.0 when
+  unset. The divided clocks, the coprocessor budgets and the one-period bounds on the reset
+  pins and the ring crossings follow it. Synthesis, the layout flow, the hand-off views and
+  sign-off all pass it.
+* The ``[[mode]]`` tables of sign-off moved from ``signoff/cbus_common.toml`` into each
+  configuration, because included files cannot override each other. The base and ECO 1 give
+  no variables, and the grade sets ``CORE_PERIOD`` to 11.0 on the functional mode.
+* ``make path_classes`` reports the worst setup or recovery slack of the engine ports, the
+  core reset fan-out, arbitration, push buffer reads, rate crossings and the clock gate
+  enables driven from ports on a routed layout, at the period of its grade. It reads the
+  layout as it stands and builds nothing. On the grade it runs as ``make grade91_run
+  GRADE91_GOALS=path_classes``.
+* ``clock_leaf_clusters`` in ``flow/settings.tcl`` sets the leaf clusters of the clock tree
+  builder, and is used only at 11.0 ns. There the builder's own clusters put the branch of
+  the pull engine's bus gate over the insertion delay limit, and the grade takes clusters of
+  up to 32 sinks within 300 um (review row R26). The base grade keeps the builder's own.
+* The base layout and ECO 1 are those of release 1.1. Only a comment in ECO 1's routing
+  script changed. The script's hash changes with it, so make redoes ECO 1's routing and the
+  stages after it (review row R30).
+
+Speed grade 91
+~~~~~~~~~~~~~~
+
+``grade/grade91.mk`` builds the grade in ``build/grade91/``, and
+``signoff/cbus_grade91.toml`` signs it off with the locked limits and a goal of a period of
+at most 11.0 ns. Every step of the grade runs in an inner make with the grade's folders and
+core period, so that the base's stages are never rewritten (review row R28).
+
+============================ ===============================================================
+Target                       Action
+============================ ===============================================================
+``grade91_sources``          copy of ECO 1's patched sources in ``build/grade91/src``, with a
+                             design description at 11.0 ns
+``grade91_synth``            synthesis of that copy at 11.0 ns
+``grade91_place``            global placement and the floorplan check
+``grade91_layout``           layout to GDS, and the pictures
+``grade91_checks``           the project's own checks on the grade's layout and netlist, each
+                             with its bad input
+``grade91_signoff``          sign-off of ``cbus_grade91`` and the project's own checks
+``grade91_bench``            lock, design, bench, mutant and coverage checks of sign-off
+``grade91_ci``               lock, design and bench checks of sign-off, as ``make ci`` runs them
+``grade91_handoff``          hand-off views, below
+``grade91_repair_planted``   the repair stage mending a planted fault on the grade's layout
+``grade91_run``              any target of the flow on the grade, named in ``GRADE91_GOALS``
+============================ ===============================================================
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make grade91_handoff`` writes the files of release 1.0's list below from the grade's layout
+to ``build/grade91/handoff/`` and checks them in the same way. In addition, the grade's
+abstract must have the outline of the base's abstract (``build/handoff/cbus.lef``, which make
+writes first if it is missing) and every pin with the same name, direction, layers and
+shapes, and the functional SDC files must give the grade's core period. ``make handoff`` and
+``make eco1_handoff`` still write the views of the base and of ECO 1.
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.1 stand. In addition:
+
+* The first placement of the grade missed the placement gate of -0.55 ns by 0.15 ns, on an
+  engine pull port path. The repair after the clock tree closed it (review row R25).
+* The grade has 19 spare groups where the base has 18, since the grid rule follows the
+  placement (review row R29).
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of the release 1.2 commit::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--record
+    make eco1_handoff THREADS=8
+    make grade91_handoff THREADS=8
+
+The first builds and signs off the base layout, ECO 1 on it and grade 91, each with the
+project's own checks. The second and third write and check the hand-off views of ECO 1 and
+of the grade.
+
+Release 1.1 is rebuilt from a clean checkout of ``ceb2aa3`` and release 1.0 from one of
+``45a5807``, each with the commands of its own section below.
+
 Release 1.1
 -----------
 
