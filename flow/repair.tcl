@@ -13,6 +13,15 @@ if {[info exists ::env(REPAIR_PLANT)] && $::env(REPAIR_PLANT) ne ""} {
   source $::env(REPAIR_PLANT)
 }
 
+# slew guard
+if {$repair_max_slew ne ""} {
+  foreach mode $modes {
+    set_mode $mode
+    set_max_transition $repair_max_slew [current_design]
+  }
+  set_mode func
+}
+
 set block [ord::get_db_block]
 lassign [split $signal_layers -] bottom_layer top_layer
 set misses [check_modes 11_repair_before]

@@ -193,6 +193,11 @@ set detour_buffer sky130_fd_sc_hd__buf_8
 
 # post-route repair
 set repair_rounds 3
+
+# Sign-off's extraction read the 11.0 ns grade's slowest slew 9% above the flow's, 0.776 ns
+# against 0.71 ns on a 0.18 pF wire to a push buffer's address pin. The grade's repair stage
+# therefore holds slews to 90% of the constraints' 0.75 ns. The base keeps their limit.
+set repair_max_slew [dict get {12.0 {} 11.0 0.675} $core_period]
 set repair_setup_margin 0.0
 set repair_hold_margin 0.02
 
