@@ -7,7 +7,7 @@ failing case worked through the plan, and the plan was fixed before the RTL
 was written. A second review of the plan gave cases that are R11 to R13 and R17
 to R19, and the review of the clock distribution as built added R14 to R16.
 R20 to R24 are the hazards that the checks of ECO 1 found while it was made.
-R25 to R30 were found while speed grade 91 was built, and their figures come
+R25 to R31 were found while speed grade 91 was built, and their figures come
 from layouts of the grade made from the work tree before its release.
 The last column names the testbench run, by the name that sign-off gives it
 from its arguments (``test=NAME``), or the flow result that covers each
@@ -374,6 +374,19 @@ finding.
      - None. The script's commands are unchanged, and the ECO's wiring check
        compares the result with the base again.
      - ``make eco1_wiring`` in ``make signoff``
+   * - R31
+     - high
+     - Sign-off failed the grade's second layout on one slew. The address
+       pin ``addr0[5]`` of target 0's push buffer read 0.776 ns against the
+       0.75 ns limit, where the flow's own extraction read 0.71 ns. An inv_8
+       drives 0.18 pF of wire to it, and the flow's stages repair only what
+       they see over the limit.
+     - The grade's repair stage holds slews to 0.675 ns, 90% of the limit
+       (``repair_max_slew`` in ``flow/settings.tcl``). It mended that pin and
+       143 other nets in one round, with setup at +0.174 ns and hold at
+       +0.093 ns in the flow.
+     - sign-off ``electrical`` of ``cbus_grade91``, ``make
+       grade91_repair_planted``
 
 Three points were left to the design, with no fault found in the plan. A
 core-side counter that samples a half-rate credit must count it once, not once

@@ -33,6 +33,10 @@ Changes
   builder, and is used only at 11.0 ns. There the builder's own clusters put the branch of
   the pull engine's bus gate over the insertion delay limit, and the grade takes clusters of
   up to 32 sinks within 300 um (review row R26). The base grade keeps the builder's own.
+* ``repair_max_slew`` in ``flow/settings.tcl`` holds the slews of the grade's post-route
+  repair to 0.675 ns, 90% of the constraints' limit, since sign-off's extraction read one
+  slew of the grade 9% above the flow's (review row R31). The base keeps the constraints'
+  limit.
 * The base layout and ECO 1 are those of release 1.1. Only a comment in ECO 1's routing
   script changed. The script's hash changes with it, so make redoes ECO 1's routing and the
   stages after it (review row R30).
@@ -90,11 +94,11 @@ From a clean checkout of the release 1.2 commit::
 
     make signoff THREADS=8 SIGNOFF_ARGS=--record
     make eco1_handoff THREADS=8
-    make grade91_handoff THREADS=8
+    make grade91_handoff grade91_handoff_bad THREADS=8
 
 The first builds and signs off the base layout, ECO 1 on it and grade 91, each with the
 project's own checks. The second and third write and check the hand-off views of ECO 1 and
-of the grade.
+of the grade, and show the grade's check refusing an abstract with one pin moved.
 
 Release 1.1 is rebuilt from a clean checkout of ``ceb2aa3`` and release 1.0 from one of
 ``45a5807``, each with the commands of its own section below.

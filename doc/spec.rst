@@ -1235,7 +1235,7 @@ Layout settings of grade 91
 
 Grade 91 uses the base's flow settings in ``flow/settings.tcl`` (floorplan,
 pins, grid, placement density, spares, scan, clock lines and pads, repair
-margins and routing), read with ``CORE_PERIOD`` set to 11.0, and one setting of
+margins and routing), read with ``CORE_PERIOD`` set to 11.0, and two settings of
 its own. In the grade the pull engine's bus gate clocks 47 registers up to
 1,040 um apart, from the row between the two macro rows to the north band. The
 tree builder's own leaf clusters of two to seven sinks stacked five levels
@@ -1247,6 +1247,11 @@ to 32 sinks within 300 um in the grade, which bounds a leaf's load at about
 the drive of one clkinv_16 over a 300 um span. The placement estimate of that
 branch fell from 3.557 ns to 3.442 ns. The base grade keeps the builder's own
 clusters.
+
+Sign-off's extraction read one slew of the grade's second layout 9% above the
+flow's, 0.776 ns against 0.71 ns on a 0.18 pF wire to a push buffer's address
+pin. The grade's post-route repair therefore holds slews to 0.675 ns, 90% of
+the constraints' 0.75 ns (``repair_max_slew``), and the base keeps their limit.
 
 
 Estimates

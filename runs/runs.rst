@@ -19,6 +19,9 @@ detour_split    60da900 full sign-off    +0.870     0         +0.068 7,505 (adju
 closure_modes   919867a full sign-off    +0.791     0         +0.095 not recorded      0     35,731          467,446
 base_spares     7f25626 full sign-off    +1.030     0         +0.086 3,062 (adjusted)  0     37,785          463,149
 eco1            f26ac50 full sign-off    +1.029     0         +0.086 \-                0     37,785          463,149
+grade91_first   478cd92 detailed route   +0.265     0         +0.107 not recorded      0     not recorded    not recorded
+grade91_second  d94859b full sign-off    +0.366     0         +0.095 not recorded      0     37,682          459,733
+grade91_third   81e72f7 partial sign-off +0.360     0         +0.095 not recorded      \-    37,744          460,042
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
 The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
@@ -32,6 +35,11 @@ have the clock lines drawn by the flow, and detour_split gave SIGNOFF PASS with 
 clock sink 3.381 ns after the pin. The overflow of a routed run is the global router's count over its adjusted capacity, where every
 edge still had free tracks. closure_modes repairs and checks both modes at both corners in the
 flow, with placement by wire length, and gave SIGNOFF PASS (``runs/closure.rst``).
+
+The grade91 rows are at 11.0 ns. grade91_first takes the flow's figures after detailed
+routing, and its latest clock sink was 0.054 ns over the limit. grade91_second failed one
+slew in sign-off, and grade91_third ran sign-off's slack, electrical, clock, power, IR and
+placement checks, which passed (``grade91.rst``).
 
 Records:
 
@@ -50,6 +58,8 @@ Records:
 * ``release_1_1.rst``: the clean-checkout run of release 1.1, both sign-offs and the ECO's hand-off.
 * ``eco1.rst``: ECO 1 in metal on that base, the faults its checks found on the way, and its
   sign-off.
+* ``grade91.rst``: speed grade 91 at 11.0 ns, its path classes before and after, the
+  placement gate, the insertion delay and slew fixes, its sign-off and hand-off.
 * ``mutants.rst``: the survivor of sign-off's default mutant draw and the test that now
   catches it.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote on the detour_split
