@@ -54,9 +54,14 @@ grade91_equiv: grade91_layout
 	$(GRADE91_MAKE) equiv EQUIV_NETLIST=$(GRADE91_FINAL).v
 
 # the own checks on the grade's layout and netlist, each with its bad input
+# The reset check's bad input patches a file of the frozen RTL, so it runs on the base's
+# sources, and grade91_xprop checks the grade's own netlist.
 grade91_checks: grade91_layout
+	status=0; \
 	$(GRADE91_MAKE) -k check_floorplan check_floorplan_routed tree_budget tree_budget_bad check_clocks check_clocks_bad \
-	  scan_shift scan_shift_bad grade91_xprop xprop_bad
+	  scan_shift scan_shift_bad grade91_xprop || status=1; \
+	$(MAKE) --no-print-directory xprop_bad CHECK_SIM_DIR=$(GRADE91_DIR)/scansim || status=1; \
+	exit $$status
 
 .PHONY: grade91_xprop
 grade91_xprop:
