@@ -153,8 +153,8 @@ Speed grades
 The chip can order the block in two speed grades, the base grade and grade
 91, which differ only in the period of ``clk_core``. Both have the same
 outline, pins (positions, layers and order), function and registers, so the
-chip floorplan takes either grade. Both are release 1.1, and REV reads
-0x0000_0001 in each. The port tables above give the base grade. In grade 91
+chip floorplan takes either grade. Both have the function of release 1.1,
+which release 1.2 ships in both grades, and REV reads 0x0000_0001 in each. The port tables above give the base grade. In grade 91
 the divided clocks and the coprocessor budgets follow the shorter core period,
 while the engine, push, phase, ring and scan budgets, the ring clock and the
 scan clock stay as they are.

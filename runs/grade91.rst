@@ -149,8 +149,8 @@ shift  slow    +10.922 ns  ``scan_en`` to the enable of ``u_pull``'s capture gat
 shift  fast    +0.095 ns   the same queue entries as in ``func``, hold
 =====  ======  ==========  =============================================================
 
-The repair planted in ``make grade91_repair_planted`` (a buffer of 49 loads sized down to
-buf_1) left 65 violations per slow scene before the repair and none after, with the clock
+On the second layout, the repair planted by ``make grade91_repair_planted`` (a buffer of 49
+loads sized down to buf_1) left 65 violations per slow scene before the repair and none after, with the clock
 check passing on the repaired copy.
 
 The grade beside the base

@@ -22,6 +22,7 @@ eco1            f26ac50 full sign-off    +1.029     0         +0.086 \-         
 grade91_first   478cd92 detailed route   +0.265     0         +0.107 not recorded      0     not recorded    not recorded
 grade91_second  d94859b full sign-off    +0.366     0         +0.095 not recorded      0     37,682          459,733
 grade91_third   81e72f7 partial sign-off +0.360     0         +0.095 not recorded      \-    37,744          460,042
+grade91_release e57ce5e full sign-off    +0.360     0         +0.095 not recorded      0     37,744          460,042
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
 The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
@@ -39,7 +40,8 @@ flow, with placement by wire length, and gave SIGNOFF PASS (``runs/closure.rst``
 The grade91 rows are at 11.0 ns. grade91_first takes the flow's figures after detailed
 routing, and its latest clock sink was 0.054 ns over the limit. grade91_second failed one
 slew in sign-off, and grade91_third ran sign-off's slack, electrical, clock, power, IR and
-placement checks, which passed (``grade91.rst``).
+placement checks, which passed (``grade91.rst``). grade91_release is the same layout,
+rebuilt and signed off in full from a clean checkout of release 1.2 (``release_1_2.rst``).
 
 Records:
 
@@ -55,6 +57,8 @@ Records:
 * ``signoff_trunk.rst``: the two full sign-off runs with the clock lines, the second one
   SIGNOFF PASS.
 * ``spares.rst``: the base with spare cells against release 1.0, and its sign-off.
+* ``release_1_2.rst``: the clean-checkout run of release 1.2, the three sign-offs and the
+  hand-off of ECO 1 and of grade 91.
 * ``release_1_1.rst``: the clean-checkout run of release 1.1, both sign-offs and the ECO's hand-off.
 * ``eco1.rst``: ECO 1 in metal on that base, the faults its checks found on the way, and its
   sign-off.

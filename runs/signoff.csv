@@ -31,3 +31,19 @@ cbus_eco1,setup_slack_ns,1.02926
 cbus_eco1,synth_cells,25752
 cbus_eco1,timed_endpoints,48418
 cbus_eco1,wire_length_um,3.11539e+06
+cbus_grade91,bench_cmd_latency_half,6
+cbus_grade91,bench_cmd_per_cycle,1.75
+cbus_grade91,bench_push_per_cycle,1.75
+cbus_grade91,cell_area_um2,460042
+cbus_grade91,core_area_um2,4.98587e+06
+cbus_grade91,die_area_um2,5.08897e+06
+cbus_grade91,excepted_endpoints,1362
+cbus_grade91,exceptions,10
+cbus_grade91,hold_slack_ns,0.094729
+cbus_grade91,max_delays_ns,11
+cbus_grade91,period_ns,11
+cbus_grade91,power_mw,101.599
+cbus_grade91,setup_slack_ns,0.360327
+cbus_grade91,synth_cells,24987
+cbus_grade91,timed_endpoints,48418
+cbus_grade91,wire_length_um,3.10839e+06
