@@ -32,6 +32,11 @@ EQUIV_DIR = $(BUILD_REAL)/$(patsubst $(BUILD)/%,%,$(SYN_DIR))/equiv/$(EQUIV_NAME
 EQUIV_REPORT = $(EQUIV_DIR)/passed
 EQUIV_LIBS = $(LIB_SLOW) $(KIT_SRAM_LIBS:$(BUILD)/%=$(BUILD_REAL)/%)
 EQUIV_WALL_S ?= 3600
+EQUIV_REF_RTL ?= $(RTL)
+
+# EQUIV_GATES=enables reads every clock gate as a load enable and pairs the registers one to
+# one, so that each register's next value is compared with the reference's in every cycle.
+EQUIV_CLAIM = $(if $(filter enables,$(EQUIV_GATES)),registers: paired$(newline)clock_gates: as_enables,mode: replace)
 
 define EQUIV_JOB
 input_paths:
@@ -40,7 +45,7 @@ input_paths:
 verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
 liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS:%='%')))]
-mode: replace
+$(EQUIV_CLAIM)
 golden_x: free
 coarse_cells: true
 clock: ['clk_core', 'clk_ring']
@@ -60,13 +65,13 @@ endef
 export EQUIV_JOB
 
 $(EQUIV_DIR)/inputs.sha256: FORCE $(KIT_SRAM_LIBS)
-	$(call stamp,$(RTL) $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(KIT_SRAM_LIBS) tools/tools.mk scripts/drop_output.py,$(subst $(newline), ,$(EQUIV_JOB)))
+	$(call stamp,$(EQUIV_REF_RTL) $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(KIT_SRAM_LIBS) tools/tools.mk scripts/drop_output.py,$(subst $(newline), ,$(EQUIV_JOB)))
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)/in $@
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(LIB_SLOW) $(KIT_SRAM_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
-		--remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) \
+		--remove-port scan_out --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_REF_RTL) \
 		> $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 scripts/drop_output.py --top $(TOP) --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
