@@ -136,3 +136,42 @@ macro_edges_bad: $(KIT_SRAM_LIBS)
 lp_handoff_bad: lp_layout $(LP_SAME_ABSTRACT)
 	$(LP_MAKE) handoff_bad handoff_same_abstract_bad HANDOFF_SAME_ABSTRACT=$(LP_SAME_ABSTRACT) \
 	  HANDOFF_BAD_DIR=$(LP_DIR)/handoff_bad
+
+# proof of the register bank gates against release 1.1
+# The netlist of the low-power sources, with the SRAM wrappers and the target shell taken from
+# ECO 1 so that the macro port gates stay out, is compared with ECO 1's RTL register by
+# register, every clock gate read as a load enable. A gate whose enable misses a term of its
+# bank's next value leaves a register that holds where the reference loads.
+LP_PROOF_DIR := $(LP_DIR)/proof
+LP_PROOF_BAD_DIR := $(LP_DIR)/proof_bad
+LP_PROOF_KEEP := cbus_sram_pull.sv cbus_sram_push.sv cbus_tgt.sv
+lp_proof_rtl = $(patsubst $(LP_SRC)/%,$(1)/src/%,$(LP_RTL))
+
+define lp_bank_proof_sources
+	test "$$(grep -c 'cbus_clkgate ' $(LP_SRC)/rtl/cbus_tgt.sv)" = 0
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r $(LP_SRC)/rtl $(1)/src/
+	$(if $(2),patch -s -p1 -d $(1)/src --no-backup-if-mismatch < $(2))
+	cp $(addprefix $(ECO1_SRC)/rtl/,$(LP_PROOF_KEEP)) $(1)/src/rtl/
+	$(MAKE) --no-print-directory synth SYN_DIR=$(1)/syn RTL="$(call lp_proof_rtl,$(1))"
+endef
+
+define lp_bank_proof_run
+	$(MAKE) --no-print-directory equiv SYN_DIR=$(1)/syn RTL="$(call lp_proof_rtl,$(1))" \
+	  EQUIV_REF_RTL="$(ECO1_RTL)" EQUIV_NETLIST=$(1)/syn/cbus.v EQUIV_GATES=enables
+endef
+
+.PHONY: lp_bank_proof lp_bank_proof_bad
+lp_bank_proof: $(LP_DESIGN)
+	$(call lp_bank_proof_sources,$(LP_PROOF_DIR),)
+	$(call lp_bank_proof_run,$(LP_PROOF_DIR))
+
+# bad input: one bank's enable drops a term, which the proof must find as a difference
+LP_PROOF_BAD := tests/cases/lp_bank_enable_short.patch
+lp_bank_proof_bad: $(LP_DESIGN)
+	$(call lp_bank_proof_sources,$(LP_PROOF_BAD_DIR),$(LP_PROOF_BAD))
+	! $(call lp_bank_proof_run,$(LP_PROOF_BAD_DIR)) > $(LP_PROOF_BAD_DIR)/proof.log 2>&1
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); sys.exit(r["exit_code"] != 1)' \
+	  $(BUILD_REAL)/lp/proof_bad/syn/equiv/cbus/report.json
+	@echo "the bank gate proof finds the difference of $(LP_PROOF_BAD)"
