@@ -77,3 +77,37 @@ sim-edges:
 	    "$$(grep -E '^BENCH (PASS|FAIL)' $(EDGES_DIR)/seed_$$seed.log | tail -n 1)"; \
 	  [ "$$(cat $(EDGES_DIR)/seed_$$seed.status)" = 0 ] || failed=1; \
 	done; exit $$failed
+
+# testbench runs with monitor modules elaborated as further tops
+# A run is named TEST_SEED and leaves its log, exit status and wall time in MONITOR_DIR.
+MONITOR_DESIGN ?= design.json
+MONITOR_DIR ?= $(SIM_DIR)/monitor
+MONITOR_FILES ?=
+MONITOR_TOPS ?=
+MONITOR_RUNS ?= workload_1
+MONITOR_TIMEOUT ?= 1200
+MONITOR_MODELS = $(wildcard $(patsubst %/,%,$(dir $(MONITOR_DESIGN)))/tb/models/*.sv)
+
+.PHONY: sim-monitor
+
+sim-monitor:
+	@test -s $(MONITOR_DESIGN) || { echo "no design description at $(MONITOR_DESIGN)" >&2; exit 1; }
+	@test -n "$(MONITOR_MODELS)" || { echo "no SRAM models beside $(MONITOR_DESIGN)" >&2; exit 1; }
+	@mkdir -p $(MONITOR_DIR)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+	  print("\n".join(["+incdir+" + i for i in d["inc"] + b["inc"]] + d["files"] + b["files"]))' \
+	  $(MONITOR_DESIGN) > $(MONITOR_DIR)/files.f
+	@printf '%s\n' $(MONITOR_MODELS) $(MONITOR_FILES) >> $(MONITOR_DIR)/files.f
+	@printf -- '-v %s\n' $(CELL_MODELS) >> $(MONITOR_DIR)/files.f
+	@failed=0; for run in $(MONITOR_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  timeout $(MONITOR_TIMEOUT) poppy sim -f $(MONITOR_DIR)/files.f --top cbus_tb $(MONITOR_TOPS:%=--top %) \
+	    --threads $(SIM_THREADS) --cache $(MONITOR_DIR)/cache -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps \
+	    +test=$${run%_*} +seed=$${run##*_} +period_ns=$(SIM_PERIOD_NS) \
+	    > $(MONITOR_DIR)/$$run.log 2> $(MONITOR_DIR)/$$run.err; \
+	  echo $$? > $(MONITOR_DIR)/$$run.status; \
+	  awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.2f\n", end - start }' > $(MONITOR_DIR)/$$run.seconds; \
+	  printf '%s status %s in %s s %s\n' $$run "$$(cat $(MONITOR_DIR)/$$run.status)" \
+	    "$$(cat $(MONITOR_DIR)/$$run.seconds)" "$$(grep -E '^BENCH (PASS|FAIL)' $(MONITOR_DIR)/$$run.log | tail -n 1)"; \
+	  [ "$$(cat $(MONITOR_DIR)/$$run.status)" = 0 ] || failed=1; \
+	done; exit $$failed
