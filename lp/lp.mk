@@ -13,7 +13,8 @@ LP_PNR := $(LP_DIR)/pnr
 LP_FINAL := $(LP_PNR)/cbus_final
 LP_VARS = LAYOUT_NAME=lp SYN_DIR=$(LP_DIR)/syn RTL="$(LP_RTL)" \
   PNR_DIR=$(LP_PNR) PNR_IMAGE=runs/lp_placed.png ROUTED_IMAGE=runs/lp_routed.png \
-  HANDOFF_DIR=$(LP_DIR)/handoff CHECK_SIM_DIR=$(LP_DIR)/scansim REPAIR_PLANTED_DIR=$(LP_DIR)/repair_planted
+  HANDOFF_DIR=$(LP_DIR)/handoff CHECK_SIM_DIR=$(LP_DIR)/scansim REPAIR_PLANTED_DIR=$(LP_DIR)/repair_planted \
+  BANK_GATES=56
 LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
 
 .PHONY: lp_sources lp_synth lp_place lp_layout lp_checks lp_signoff lp_power lp_bench lp_ci \
@@ -154,12 +155,16 @@ define lp_bank_proof_sources
 	cp -r $(LP_SRC)/rtl $(1)/src/
 	$(if $(2),patch -s -p1 -d $(1)/src --no-backup-if-mismatch < $(2))
 	cp $(addprefix $(ECO1_SRC)/rtl/,$(LP_PROOF_KEEP)) $(1)/src/rtl/
+	rm -rf $(1)/ref
+	mkdir -p $(1)/ref
+	cp -r $(ECO1_SRC)/rtl $(1)/ref/
+	patch -s -p1 -d $(1)/ref --no-backup-if-mismatch < lp/proof/pull_bus.patch
 	$(MAKE) --no-print-directory synth SYN_DIR=$(1)/syn RTL="$(call lp_proof_rtl,$(1))"
 endef
 
 define lp_bank_proof_run
 	$(MAKE) --no-print-directory equiv SYN_DIR=$(1)/syn RTL="$(call lp_proof_rtl,$(1))" \
-	  EQUIV_REF_RTL="$(ECO1_RTL)" EQUIV_NETLIST=$(1)/syn/cbus.v EQUIV_GATES=enables
+	  EQUIV_REF_RTL="$(patsubst $(ECO1_SRC)/%,$(1)/ref/%,$(ECO1_RTL))" EQUIV_NETLIST=$(1)/syn/cbus.v EQUIV_GATES=enables
 endef
 
 .PHONY: lp_bank_proof lp_bank_proof_bad
@@ -175,3 +180,65 @@ lp_bank_proof_bad: $(LP_DESIGN)
 	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); sys.exit(r["exit_code"] != 1)' \
 	  $(BUILD_REAL)/lp/proof_bad/syn/equiv/cbus/report.json
 	@echo "the bank gate proof finds the difference of $(LP_PROOF_BAD)"
+
+# register loads of the core-domain reset flops, and the enables of the bank gates
+# The workload and the random test run on release 1.1's sources and again on the low-power
+# copy, where a probe bound to every clock gate counts its enable. The script keeps the bank
+# gates by instance name and fails unless it finds LP_BANK_GATES of them.
+LP_ACTIVITY_DIR := $(LP_DIR)/activity
+LP_ACTIVITY_RUNS := workload_1 random_1 random_2 random_3
+LP_ACTIVITY_MONITOR := tests/register_loads.sv tests/bank_activity.sv
+LP_BANK_GATES := 56
+.PHONY: lp_bank_activity lp_bank_activity_bad
+lp_bank_activity: $(LP_DESIGN)
+	$(MAKE) --no-print-directory sim-monitor MONITOR_DESIGN=$(ECO1_DESIGN) MONITOR_DIR=$(LP_ACTIVITY_DIR)/release_1_1 \
+	  MONITOR_FILES="$(LP_ACTIVITY_MONITOR)" MONITOR_TOPS=bank_activity MONITOR_RUNS="$(LP_ACTIVITY_RUNS)" SIM_THREADS=4
+	$(MAKE) --no-print-directory sim-monitor MONITOR_DESIGN=$(LP_DESIGN) MONITOR_DIR=$(LP_ACTIVITY_DIR)/low_power \
+	  MONITOR_FILES="$(LP_ACTIVITY_MONITOR) tests/bank_gate_activity.sv" MONITOR_TOPS=bank_activity \
+	  MONITOR_RUNS="$(LP_ACTIVITY_RUNS)" SIM_THREADS=4
+	python3 scripts/bank_activity.py --registers $(LP_ACTIVITY_DIR)/release_1_1 --runs $(LP_ACTIVITY_RUNS) \
+	  --gates $(LP_ACTIVITY_DIR)/low_power --bank-gates $(LP_BANK_GATES) \
+	  --text $(LP_ACTIVITY_DIR)/table.txt --rst $(LP_ACTIVITY_DIR)/table.rst --tsv $(LP_ACTIVITY_DIR)/activity.tsv
+
+# The bad inputs are a workload log of release 1.1 with the line of one register taken out,
+# and a workload log of the low-power copy, cut down to its bank gates, with one gate renamed.
+ACTIVITY_BAD_DIR := $(LP_DIR)/activity_bad
+lp_bank_activity_bad:
+	rm -rf $(ACTIVITY_BAD_DIR)
+	mkdir -p $(ACTIVITY_BAD_DIR)/register $(ACTIVITY_BAD_DIR)/gate
+	cp tests/cases/bank_activity_register_missing.log $(ACTIVITY_BAD_DIR)/register/workload_1.log
+	cp tests/cases/bank_activity_gate_renamed.log $(ACTIVITY_BAD_DIR)/gate/workload_1.log
+	echo 0 > $(ACTIVITY_BAD_DIR)/register/workload_1.status
+	echo 0 > $(ACTIVITY_BAD_DIR)/gate/workload_1.status
+	! python3 scripts/bank_activity.py --registers $(ACTIVITY_BAD_DIR)/register --runs workload_1 \
+	  --text $(ACTIVITY_BAD_DIR)/table.txt --rst $(ACTIVITY_BAD_DIR)/table.rst --tsv $(ACTIVITY_BAD_DIR)/activity.tsv \
+	  2> $(ACTIVITY_BAD_DIR)/register/error.txt
+	grep -q 'no line for u_pull.pbuf_wr_done\[29:20\]' $(ACTIVITY_BAD_DIR)/register/error.txt
+	! python3 scripts/bank_activity.py --registers $(ACTIVITY_BAD_DIR)/gate --runs workload_1 \
+	  --gates $(ACTIVITY_BAD_DIR)/gate --bank-gates $(LP_BANK_GATES) \
+	  --text $(ACTIVITY_BAD_DIR)/table.txt --rst $(ACTIVITY_BAD_DIR)/table.rst --tsv $(ACTIVITY_BAD_DIR)/activity.tsv \
+	  2> $(ACTIVITY_BAD_DIR)/gate/error.txt
+	grep -q '55 bank gates found, $(LP_BANK_GATES) expected' $(ACTIVITY_BAD_DIR)/gate/error.txt
+	! test -e $(ACTIVITY_BAD_DIR)/table.txt
+	@echo "bank_activity.py rejects a missing register line and a bank gate count other than $(LP_BANK_GATES)"
+
+# reset flop power of the low-power layout by register, with the load activity beside it
+# The report is the one of a full sign-off run unless LP_POWER_REPORT names another.
+LP_POWER_REPORT ?= $(BUILD)/signoff/cbus_lp/power/instances.tsv
+.PHONY: lp_bank_power lp_bank_power_bad
+lp_bank_power: lp_bank_activity
+	python3 scripts/bank_power.py --power $(LP_POWER_REPORT) --activity $(LP_ACTIVITY_DIR)/activity.tsv \
+	  --text $(LP_ACTIVITY_DIR)/power.txt --rst $(LP_ACTIVITY_DIR)/power.rst
+
+# The bad input is a power report cut down to one command queue and a few clock divider
+# flops, joined with activity rows from which the queue's count is missing.
+POWER_BAD_DIR := $(LP_DIR)/power_bad
+lp_bank_power_bad:
+	rm -rf $(POWER_BAD_DIR)
+	mkdir -p $(POWER_BAD_DIR)
+	! python3 scripts/bank_power.py --power tests/cases/bank_power_instances.tsv \
+	  --activity tests/cases/bank_power_activity_count_missing.tsv \
+	  --text $(POWER_BAD_DIR)/power.txt --rst $(POWER_BAD_DIR)/power.rst 2> $(POWER_BAD_DIR)/error.txt
+	grep -q 'flops in the pool with no activity row: g_target\[0\]\.u_queue\.count$$' $(POWER_BAD_DIR)/error.txt
+	! test -e $(POWER_BAD_DIR)/power.txt
+	@echo "bank_power.py rejects a pool flop without an activity row"
