@@ -87,6 +87,29 @@ proc insert_pad {input master} {
   return $pad
 }
 
+proc insert_pad_behind {output master} {
+  set net [$output getNet]
+  set name clock_pad_$::pad_count
+  incr ::pad_count
+  set pad [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set pad_net [odb::dbNet_create $::block ${name}_net]
+  $pad_net setSigType CLOCK
+  $output disconnect
+  $output connect $pad_net
+  [$pad findITerm A] connect $pad_net
+  [$pad findITerm X] connect $net
+  $pad setLocation {*}[[$output getInst] getLocation]
+  $pad setPlacementStatus PLACED
+  return $pad
+}
+
+proc pad_group {group master} {
+  if {[dict exists $group behind]} {
+    return [insert_pad_behind [dict get $group behind] $master]
+  }
+  return [insert_pad [dict get $group input] $master]
+}
+
 proc remove_pad {input pad} {
   set pad_net [[$pad findITerm X] getNet]
   set net [[$pad findITerm A] getNet]
@@ -132,8 +155,12 @@ foreach inst [$block getInsts] {
       if {[$iterm isOutputSignal] || ![string match *dlclkp* [[$gate getMaster] getName]]} {
         continue
       }
-      lappend groups [dict create name "$name [$gate getName]" input [$gate findITerm CLK] scene func_slow \
+      set group [dict create name "$name [$gate getName]" input [$gate findITerm CLK] scene func_slow \
         pins [sinks_below [[$gate findITerm GCLK] getNet]] lines $lines pads {}]
+      if {$clock_pad_behind_gates} {
+        dict set group behind [$gate findITerm GCLK]
+      }
+      lappend groups $group
     }
   } else {
     lappend groups [dict create name $name input [$inst findITerm A] scene func_slow \
@@ -146,8 +173,12 @@ foreach inst [$block getInsts] {
   }
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match clock_line_* [[$driver getInst] getName]]} {
-    lappend groups [dict create name [$inst getName] input [$inst findITerm CLK] scene func_slow \
+    set group [dict create name [$inst getName] input [$inst findITerm CLK] scene func_slow \
       pins [sinks_below [[$inst findITerm GCLK] getNet]] lines [expr {[line_depth [$driver getInst]] + 1}] pads {}]
+    if {$clock_pad_behind_gates} {
+      dict set group behind [$inst findITerm GCLK]
+    }
+    lappend groups $group
   }
 }
 foreach index [lsearch -all $groups *] {
@@ -188,7 +219,7 @@ for {set pass 0} {$pass < $clock_pad_passes} {incr pass} {
     set deficit [expr {$latest_all - $clock_pad_window - [dict get $group padded]}]
     dict for {master delay} $pad_delays {
       while {$deficit > $clock_pad_tolerance && $delay <= $deficit + $clock_pad_tolerance / 2} {
-        set pad [insert_pad [dict get $group input] $master]
+        set pad [pad_group $group $master]
         set deficit [expr {$deficit - $delay}]
         dict lappend group pads $master
         incr added_pads

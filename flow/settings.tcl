@@ -185,6 +185,9 @@ set clock_pad_cells {
 set clock_pad_window 0.1
 set clock_pad_tolerance 0.06
 set clock_pad_passes 3
+# The low-power layout pads a gate's branch behind the gate, where a pad only switches in the
+# cycles that the gate passes, and takes the earlier gate clock out of the enable's slack.
+set clock_pad_behind_gates [dict get {base 0 grade91 0 lp 1} $layout_name]
 
 # global route
 set route_global_rounds 6
