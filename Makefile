@@ -119,14 +119,22 @@ tree_budget_bad:
 	@! python3 scripts/tree_budget.py --def tests/cases/tree_budget_far.def
 	@echo "tree_budget rejects tests/cases/tree_budget_far.def"
 
-# SRAM port gates' branches, from the pad step's report, for a layout with those gates
+# SRAM port gates' and register bank gates' branches, from the pad step's report, for a layout
+# with those gates
+BANK_GATES ?= 0
 .PHONY: tree_budget_gates tree_budget_gates_bad
 tree_budget_gates: $(PNR_DIR)/8_cts.odb
-	python3 scripts/tree_budget.py --taps $(PNR_DIR)/reports/8_cts.taps.txt
+	python3 scripts/tree_budget.py --taps $(PNR_DIR)/reports/8_cts.taps.txt \
+	  --bank-gates $(BANK_GATES) --def $(PNR_DIR)/6_place_detail.def
 
 tree_budget_gates_bad:
 	@! python3 scripts/tree_budget.py --taps tests/cases/tree_budget_macro_late.txt
 	@echo "tree_budget rejects tests/cases/tree_budget_macro_late.txt"
+	@for case in late wide; do \
+	  ! python3 scripts/tree_budget.py --taps tests/cases/tree_budget_bank_$$case.txt --bank-gates 1 \
+	    --def tests/cases/tree_budget_bank.def || exit 1; \
+	  echo "tree_budget rejects tests/cases/tree_budget_bank_$$case.txt"; \
+	done
 
 ci:
 	$(MAKE) bench

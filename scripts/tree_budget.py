@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Clock tree budget per sink, estimated from a placed DEF before the tree is built, or read
-from the pad step's report for the branches behind the SRAM port gates."""
+from the pad step's report for the branches behind the SRAM port gates and the register bank
+gates of the low-power layout."""
 import argparse
 import re
 import sys
@@ -22,12 +23,14 @@ def fail(message):
 TAP_ROW = re.compile(r"^(?P<name>\S.*?)\s+(?P<leaves>\d+)\s+(?P<repeaters>\d+)\s+(?P<latest>\d+\.\d+)\s+"
                      r"(?P<padded>\d+\.\d+)(?:\s+(?P<pads>.*))?$")
 MACRO_GATE = re.compile(r"g_target\\?\[(\d)\\?\]\.u_tgt\.(u_pull_buffer|u_push_buffer)\.(u_wr_gate|u_rd_gate)")
+BANK_GATE = re.compile(r"^(\S*\.u_\w+_bank|u_pull\.g_bus\[\d\]\.u_bus_gate)\.u_gate$")
+BOX_LIMIT_UM = 600.0
 
 
 # Each SRAM port gate drives one macro clock pin, so its branch's latest sink is that pin. The
 # gate's own delay must come out of the branch's padding: without pads, the pin must arrive no
 # later than the latest branch of the rest of the tree, so that no other branch is padded to it.
-def macro_branches(taps_file, expected):
+def macro_branches(taps_file, expected, banks_expected=0, placed_def=None):
     try:
         lines = open(taps_file).read().splitlines()
     except OSError as error:
@@ -43,7 +46,8 @@ def macro_branches(taps_file, expected):
     if lines[2:3] != [] and not lines[2].startswith("tap and gate"):
         fail(f"{taps_file} has no table heading")
     macros = [row for row in rows if MACRO_GATE.search(row["name"])]
-    others = [row for row in rows if not MACRO_GATE.search(row["name"])]
+    banks = [row for row in rows if BANK_GATE.match(gate_name(row["name"]))]
+    others = [row for row in rows if row not in macros and row not in banks]
     if len(macros) != expected:
         fail(f"{len(macros)} SRAM port gate branches in {taps_file}, {expected} expected")
     if not others:
@@ -64,7 +68,92 @@ def macro_branches(taps_file, expected):
             fail(f"{gate} is over the insertion budget")
     if late:
         fail(f"{len(late)} SRAM port gate branches arrive after the rest of the tree: {', '.join(late)}")
+    if banks_expected:
+        bank_branches(banks, banks_expected, tree_latest, placed_def)
+    elif banks:
+        fail(f"{len(banks)} register bank gate branches in {taps_file}, none expected")
     print("tree_budget: PASS")
+
+
+def gate_name(tap_and_gate):
+    return tap_and_gate.split()[-1].replace("\\", "")
+
+
+# The register bank gates follow the rule of the SRAM port gates, and the flops behind each
+# must sit within the clock tree's cluster size, read from the placed DEF before the tree.
+def bank_branches(banks, expected, tree_latest, placed_def):
+    if len(banks) != expected:
+        fail(f"{len(banks)} register bank gate branches, {expected} expected")
+    boxes = gate_boxes(placed_def, [BANK_GATE.match(gate_name(row["name"])).group(0) for row in banks])
+    print(f"{'bank gate':64} {'sinks':>5} {'box um':>13} {'unpadded':>9} {'padded':>9} {'to latest':>10}")
+    late = []
+    wide = []
+    for row in sorted(banks, key=lambda row: gate_name(row["name"])):
+        gate = gate_name(row["name"])
+        latest, padded = float(row["latest"]), float(row["padded"])
+        sinks, width, height = boxes[gate]
+        print(f"{gate[:-len('.u_gate')]:64} {sinks:5d} {width:6.0f}x{height:<6.0f} {latest:9.3f} {padded:9.3f} "
+              f"{tree_latest - latest:10.3f}")
+        if latest > tree_latest:
+            late.append(gate)
+        if padded > LIMIT_NS:
+            fail(f"{gate} is over the insertion budget")
+        if max(width, height) > BOX_LIMIT_UM:
+            wide.append(gate)
+    if late:
+        fail(f"{len(late)} register bank gate branches arrive after the rest of the tree: {', '.join(late)}")
+    if wide:
+        fail(f"{len(wide)} register bank gates have flops over {BOX_LIMIT_UM:.0f} um apart: {', '.join(wide)}")
+
+
+def gate_boxes(placed_def, gates):
+    if not placed_def:
+        fail("no placed DEF given for the register bank gates' boxes")
+    try:
+        text = open(placed_def).read()
+    except OSError as error:
+        fail(f"cannot read {placed_def}: {error}")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        fail(f"no UNITS line in {placed_def}")
+    scale = float(units.group(1))
+    places = {}
+    cells = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(?: \+ \w+)*? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M):
+        name = match.group(1).replace("\\", "")
+        places[name] = (int(match.group(3)) / scale, int(match.group(4)) / scale)
+        cells[name] = match.group(2)
+
+    # clock nets, followed through the buffers that repair put on them
+    nets = []
+    driver = {}
+    for chunk in re.split(r"\n\s*- ", text[text.index("\nNETS "):])[1:]:
+        pins = [(name.replace("\\", ""), pin) for name, pin in re.findall(r"\( (\S+) (\S+) \)", chunk)]
+        for name, pin in pins:
+            if pin in ("GCLK", "X", "Y"):
+                driver[(name, pin)] = len(nets)
+        nets.append(pins)
+
+    def flops(net):
+        found = []
+        for name, pin in nets[net]:
+            if pin == "CLK":
+                found.append(name)
+            elif pin == "A" and re.match(r"sky130_fd_sc_hd__(clk)?buf", cells.get(name, "")):
+                found += flops(driver[(name, "X")])
+        return found
+
+    boxes = {}
+    for gate in gates:
+        if (gate, "GCLK") not in driver:
+            fail(f"no clock net of {gate} in {placed_def}")
+        sinks = flops(driver[(gate, "GCLK")])
+        if not sinks:
+            fail(f"{gate} drives no flop in {placed_def}")
+        xs = [places[sink][0] for sink in sinks]
+        ys = [places[sink][1] for sink in sinks]
+        boxes[gate] = (len(sinks), max(xs) - min(xs), max(ys) - min(ys))
+    return boxes
 
 
 def main():
@@ -73,10 +162,11 @@ def main():
     parser.add_argument("--clock-pin", default="clk_core")
     parser.add_argument("--taps", help="the pad step's report, for the SRAM port gates' branches")
     parser.add_argument("--macro-gates", type=int, default=16)
+    parser.add_argument("--bank-gates", type=int, default=0)
     args = parser.parse_args()
 
     if args.taps:
-        macro_branches(args.taps, args.macro_gates)
+        macro_branches(args.taps, args.macro_gates, args.bank_gates, args.def_file)
         return
     if not args.def_file:
         fail("no placed DEF given")
