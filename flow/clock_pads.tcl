@@ -103,6 +103,20 @@ proc insert_pad_behind {output master} {
   return $pad
 }
 
+# A pad behind a gate takes over the gate's drive, so it goes there only where the gate drives
+# one buffer of its tree or one macro clock pin. A gate that drives its registers directly
+# keeps its pads in front, since a pad cell would slow the edges at its registers (161 ps
+# against 150 ps at the typical corner, below the pull engine's outstanding list gates).
+proc drives_one_input {gate} {
+  set inputs [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $inputs] != 1} {
+    return 0
+  }
+  set master [[[lindex $inputs 0] getInst] getMaster]
+  return [expr {[$master getType] eq "BLOCK" || [regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} [$master getName]]}]
+}
+
 proc pad_group {group master} {
   if {[dict exists $group behind]} {
     return [insert_pad_behind [dict get $group behind] $master]
@@ -157,7 +171,7 @@ foreach inst [$block getInsts] {
       }
       set group [dict create name "$name [$gate getName]" input [$gate findITerm CLK] scene func_slow \
         pins [sinks_below [[$gate findITerm GCLK] getNet]] lines $lines pads {}]
-      if {$clock_pad_behind_gates} {
+      if {$clock_pad_behind_gates && [drives_one_input $gate]} {
         dict set group behind [$gate findITerm GCLK]
       }
       lappend groups $group
@@ -175,7 +189,7 @@ foreach inst [$block getInsts] {
   if {$driver ne "NULL" && [string match clock_line_* [[$driver getInst] getName]]} {
     set group [dict create name [$inst getName] input [$inst findITerm CLK] scene func_slow \
       pins [sinks_below [[$inst findITerm GCLK] getNet]] lines [expr {[line_depth [$driver getInst]] + 1}] pads {}]
-    if {$clock_pad_behind_gates} {
+    if {$clock_pad_behind_gates && [drives_one_input $inst]} {
       dict set group behind [$inst findITerm GCLK]
     }
     lappend groups $group
