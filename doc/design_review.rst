@@ -9,7 +9,8 @@ to R19, and the review of the clock distribution as built added R14 to R16.
 R20 to R24 are the hazards that the checks of ECO 1 found while it was made.
 R25 to R31 were found while speed grade 91 was built, and their figures come
 from layouts of the grade made from the work tree before its release. R32 to
-R38 were found while the low-power layout was built (``runs/lp.rst``).
+R38 were found while the low-power layout was built (``runs/lp.rst``), and R39
+to R44 while its register banks were gated (``runs/lp_banks.rst``).
 The last column names the testbench run, by the name that sign-off gives it
 from its arguments (``test=NAME``), or the flow result that covers each
 finding.
@@ -401,8 +402,12 @@ finding.
        paths of the divided ports are timed against the core period, which
        is safe, and the divided clocks keep one source pin each. The layout
        was made again with them.
-     - ``make lp_handoff`` (views agree), sign-off ``clocks`` and ``slack``
-       of ``cbus_lp``
+     - ``make lp_handoff`` and sign-off ``clocks`` and ``slack`` of
+       ``cbus_lp``. In the release run of 1.3 the check still failed on one
+       figure (``hash_push_valid`` setup at the slow corner, the model
+       10.7 ps more pessimistic than the block against 10 ps). With the
+       layout of release 1.4 (work tree at ``e0e983f``) every model figure is
+       within 8.0 ps (R42).
    * - R33
      - medium
      - A gate adds its delay to a macro's clock branch. Were a macro branch
@@ -461,6 +466,68 @@ finding.
        show that one late port alone is caught.
      - None. Every run reads through all four targets.
      - ``make lp_bench_bad``
+   * - R39
+     - medium
+     - The register-by-register proof of the bank gates against release
+       1.1 found no partner for the per-target copies of the pull bus
+       registers and ended undecided. A proof with free registers and the
+       copies compared through the pull buffers' pins ran for over 30
+       minutes without an answer.
+     - The proof's reference is ECO 1's RTL with the bus registers copied
+       per target (``lp/proof/pull_bus.patch``). The step from one set of
+       bus registers to the copies rests on the equivalence of the netlist
+       with the patched RTL and on the bench, not on this proof.
+     - ``make lp_bank_proof``, ``make lp_equiv``, sign-off ``bench``
+   * - R40
+     - medium
+     - With the buffer write enables of the four targets behind one gate,
+       their four flops sat at four pull buffers up to 1.5 mm apart, and
+       that gate's branch arrived at 3.369 ns, after the 3.141 ns of the
+       rest of the tree, so every other branch would be padded to it.
+     - Each target's write enable joins that target's written-count bank.
+     - ``make tree_budget_gates`` (latest branch and 600 um box per bank
+       gate)
+   * - R41
+     - low
+     - Two bad copies of the proof, one dropping the returned word from a
+       target's space enable and one dropping ``pull_issue`` from the pull
+       credit enable, ended undecided (exit 2) instead of with a
+       difference. The proof fails on them, as it fails on any undecided
+       result, but it gives no trace.
+     - The bad input kept in the project drops bus 1 from a queue's write
+       pointer enable, which the proof shows as a difference.
+     - ``make lp_bank_proof_bad``
+   * - R42
+     - low
+     - In the layout of release 1.3, ``hash_push_valid`` reached its
+       capture register through a buf_2 repair buffer of 0.70 ns and two
+       buf_2 hold buffers. The hold buffers are there because the capture
+       register's clock arrives about 2.8 ns after the pin at the slow
+       corner, later than the port's minimum input delay allows. The model
+       reduces such a chain of weak stages to one table, which was 10.7 ps
+       more pessimistic than the block. The cause inside the model writer
+       was not isolated further.
+     - None in the views. In the layout of release 1.4 the port drives a
+       clkbuf_4 and one delay cell, and the model agrees within 1.5 ps on
+       that port and 8.0 ps on every port (work tree at ``e0e983f``).
+     - ``make lp_handoff``
+   * - R43
+     - medium
+     - With the pads of every gated branch behind the gate, a clkbuf_2 pad
+       drove the nine registers of one outstanding-list entry of the pull
+       engine directly, and their clock slew was 161 ps at the typical
+       corner against sign-off's 150 ps.
+     - A gate's pads go behind it only where the gate drives one buffer of
+       its tree or one macro clock pin, and in front of it otherwise.
+     - sign-off ``clocks`` of ``cbus_lp``
+   * - R44
+     - low
+     - A pad behind a gate makes the gate's own clock arrive earlier by the
+       pad's delay, which shortens the time for the enable into the gate's
+       latch.
+     - None needed. The enables are timed into the latches in every mode
+       and corner.
+     - sign-off ``slack`` of ``cbus_lp``
 
 Three points were left to the design, with no fault found in the plan. A
 core-side counter that samples a half-rate credit must count it once, not once

@@ -191,8 +191,9 @@ Low-power layout
 The chip can also order the block as the low-power layout, which has the
 function of release 1.1 at the base grade's clocks and draws less power. Its
 pins, port timing, clocks, resets, registers and function are those of the
-base grade, and REV reads 0x0000_0001. Inside, each SRAM port is clocked
-through a clock gate of its own, which the chip cannot see at the pins. The
+base grade, and REV reads 0x0000_0001. Inside, each SRAM port and each bank
+of core-domain registers that holds in most cycles is clocked through a clock
+gate of its own, which the chip cannot see at the pins. The
 timing models of the low-power layout state its clock insertion delay, which
 the chip's tree balances as for the base. The layout draws at most 80.0 mW on
 the workload at the typical corner.

@@ -1,6 +1,84 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 brings the low-power layout to its goal of 80.0 mW. The function, clock, outline
+and pins are those of release 1.3. The core domain's reset flop banks that hold in most
+cycles are clocked through gates of their own, the pull bus registers are copied per target,
+and the low-power layout pads a gated branch behind its gate where that gate drives one buffer
+or one macro pin. The base, ECO 1 and grade 91 are those of release 1.3 and rebuild to the
+same layouts, and their rows of ``runs/signoff.csv`` stay as they were. The README names the
+release commit and the runs that signed off the four configurations.
+
+Changes
+~~~~~~~
+
+* ``lp/lp.patch`` adds 56 bank gates on 482 reset flops of the command queues, the targets'
+  read side, the command arbiter and the pull engine, and four copies of the pull bus
+  registers (the specification's sections Register bank gates and Pull bus registers).
+  ``rtl/``, ``tb/`` and ECO 1's patch are unchanged.
+* ``make lp_bank_proof`` compares the low-power sources with ECO 1's RTL register by register,
+  each clock gate read as a load enable, and ``make lp_bank_proof_bad`` shows it finding a
+  dropped enable term. The equivalence rules take a reference RTL apart from the candidate's
+  sources and this reading of the gates (``tools/tools.mk``).
+* ``make lp_bank_activity`` counts register loads and bank gate enables in RTL simulation of
+  the workload and the random test, and ``make lp_bank_power`` joins them to a sign-off power
+  report, each with bad inputs. The simulator's rules gained ``sim-monitor``.
+* ``make tree_budget_gates`` also holds each bank gate's branch to the rest of the tree and
+  its flops to a 600 um box, with two more bad inputs.
+* ``flow/clock_pads.tcl`` pads a gate's branch behind the gate in the low-power layout where
+  the gate drives one buffer or one macro clock pin (``clock_pad_behind_gates``). The base and
+  grade 91 pad as before and rebuild to the same DEF.
+* The comment of ``signoff/cbus_lp.toml`` says that the constraints leave ``clk_core`` on the
+  macro port gates.
+
+New targets
+~~~~~~~~~~~
+
+============================ ===============================================================
+Target                       Action
+============================ ===============================================================
+``lp_bank_proof``            the bank gates' enables proved against ECO 1's RTL
+``lp_bank_proof_bad``        the proof on a copy with one enable term dropped, which must
+                             find a difference
+``lp_bank_activity``         register loads and bank gate enables in RTL simulation
+``lp_bank_activity_bad``     the activity script on a missing register and a wrong gate count
+``lp_bank_power``            reset flop power by register from a sign-off power report
+``lp_bank_power_bad``        the power table on an activity file missing a pool register
+============================ ===============================================================
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.3 stand, less the power miss and the hand-off figure. In addition:
+
+* The worst register pair of the low-power layout is 0.057 ns inside the 0.6 ns limit,
+  between the command bus registers, which feed all four queues, and the pull list. The 0.1
+  ns sought for it was not reached.
+* The proof of the enables takes its reference with the pull bus registers already copied per
+  target, so the step to the copies rests on the netlist's equivalence with the patched RTL
+  and on the bench (review row R39). Two bad copies tried during the work ended undecided
+  rather than with a difference (review row R41).
+* 205 reset flops of the core domain (1.05 mW) stay on the free clock, because they load in
+  most cycles or are too few for a gate.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of the release 1.4 commit::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--record
+    make eco1_handoff THREADS=8
+    make grade91_handoff grade91_handoff_bad THREADS=8
+    make lp_handoff lp_handoff_bad THREADS=8
+    make lp_bank_proof lp_bank_proof_bad THREADS=8
+
+Release 1.3 is rebuilt from a clean checkout of ``f12d530``, release 1.2 from one of
+``e57ce5e``, release 1.1 from one of ``ceb2aa3`` and release 1.0 from one of ``45a5807``, each
+with the commands of its own section below.
+
 Release 1.3
 -----------
 

@@ -1018,7 +1018,8 @@ Once the leaves are built, the latest sink below each direct tap and below
 each bank gate is timed at the slow corner, and delay cells are put at the
 input of every tap or gate that is more than 0.1 ns ahead of the latest one
 (``flow/clock_pads.tcl``). Gates are padded one by one, because the trees below
-the gates of one tap differ by up to three levels. This balances the three
+the gates of one tap differ by up to three levels. In the low-power layout a
+gate's pads go behind the gate instead, at its output. This balances the three
 clocks and the gated branches against each other, so the domains that
 exchange data arrive together, and no sink is padded beyond the latest one.
 
@@ -1273,6 +1274,10 @@ clock of a macro port                              ``clk_core`` or the target   
                                                    clock                        port's access
 clock gates in a macro clock path                  one on a divided clock,      one
                                                    none on ``clk_core``
+core-domain reset flops behind a bank gate         60                           542
+pull bus registers                                 one set of 41 for all        one set per target
+                                                   targets
+clock pads of a gated branch                       in front of the gate         behind the gate
 power on the workload, typical corner              97.6 mW (ECO 1)              80.0 mW, at most
 setup slack that power recovery may spend, ss      no power recovery            down to +0.30 ns
 slew limit of the post-route repair                0.75 ns                      0.675 ns
@@ -1282,8 +1287,9 @@ Function and identification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout is synthesized from a copy of the sources to which ECO 1's patch
-and then ``lp/lp.patch`` are applied (``build/lp/src``). The second patch only
-adds the macro port clock gates and changes no logic that software can see.
+and then ``lp/lp.patch`` are applied (``build/lp/src``). The second patch adds
+the macro port clock gates and the register bank gates, and copies the pull
+bus registers per target. It changes no logic that software can see.
 ID, PARAM and REV read the same as in the base grade, with REV at 0x0000_0001,
 and every register, latency and throughput figure is the same cycle for
 cycle. Software therefore cannot tell the layouts apart from the block. Only
@@ -1379,14 +1385,174 @@ gates, and each port is clocked on every ``scan_clk`` edge with the same chip
 select as in release 1.1. In a capture cycle ``scan_en`` is low and the gates
 follow their enables.
 
+Register bank gates
+~~~~~~~~~~~~~~~~~~~
+
+The core domain's reset flops that hold in most cycles of the workload are
+clocked through a cbus_clkgate per bank, named ``u_<bank>_bank``. A bank is a
+slice with one load condition, so a register with a slice per target has a
+gate per target. The enable of each gate is the bank's whole load condition:
+every term that can give any of its registers a new value, including clears,
+wraps and returned credits. Where a register follows another register or a
+compare, as the room flags follow the free count, the enable also holds the
+term that finds them apart. A register therefore takes exactly the values
+that it takes in release 1.1, in every cycle and from any state. The reset
+stays asynchronous and acts with the clock stopped, and ``scan_en`` opens the
+gates in shift mode as it opens every other gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 8 22 26
+
+   * - Unit
+     - Registers
+     - Flops
+     - Gate
+     - Enable
+   * - cbus_cmd_queue, per target
+     - ``write_ptr``
+     - 12
+     - ``u_write_ptr_bank``
+     - a write from bus 0 or bus 1
+   * - cbus_cmd_queue, per target
+     - ``read_ptr``
+     - 12
+     - ``u_read_ptr_bank``
+     - ``pop``
+   * - cbus_tgt_read, per target
+     - ``index_wr_ptr``
+     - 5
+     - ``u_index_wr_bank``
+     - ``dispatch_read``
+   * - cbus_tgt_read, per target
+     - ``index_rd_ptr``
+     - 5
+     - ``u_index_rd_bank``
+     - ``idx_pop``
+   * - cbus_tgt_read, per target
+     - ``read_ptr``
+     - 9
+     - ``u_read_ptr_bank``
+     - ``buffer_rd_en``
+   * - cbus_tgt_read, per target
+     - ``space``
+     - 9
+     - ``u_space_bank``
+     - ``reserve`` not zero, or ``pop_q``
+   * - cbus_tgt_read, per target
+     - ``skid_wr``
+     - 3
+     - ``u_skid_wr_bank``
+     - ``issued``
+   * - cbus_tgt_read, per target
+     - ``skid_rd``
+     - 3
+     - ``u_skid_rd_bank``
+     - ``word_pop``
+   * - cbus_cmd_arb
+     - ``pull_credit``, ``pull_ge1``, ``pull_ge2``
+     - 7
+     - ``u_pull_credit_bank``
+     - a write request or ``pull_issue``
+   * - cbus_cmd_arb, per target
+     - ``mask[t]``
+     - 8
+     - ``g_mask[t].u_mask_bank``
+     - the mask is set, or two requesters of the target meet
+   * - cbus_pull_engine
+     - ``list_wr_ptr``, ``list_rd_ptr``
+     - 10
+     - ``u_list_ptr_bank``
+     - a write from either bus, or ``issue``
+   * - cbus_pull_engine, per target
+     - ``free[t]``, ``free_ge16[t]``, ``free_ge32[t]``
+     - 12
+     - ``g_room[t].u_room_bank``
+     - ``released``, an issue pending for the target, or a flag that
+       disagrees with ``free[t]``
+   * - cbus_pull_engine, per target
+     - ``seen_rd_ptr[t]``
+     - 10
+     - ``g_room[t].u_seen_bank``
+     - the target's read pointer differs from ``seen_rd_ptr[t]``
+   * - cbus_pull_engine
+     - ``skid_count``, ``skid_wr``, ``skid_rd``, ``pull_req_valid``
+     - 12
+     - ``u_skid_ptr_bank``
+     - ``issue``, ``request_move``, or a request taken by its engine
+   * - cbus_pull_engine
+     - ``out_wr_ptr``, ``out_rd_ptr``, ``word_num``, ``accept_target``,
+       ``accept_engine``
+     - 17
+     - ``u_out_ptr_bank``
+     - ``issue`` or ``accept``
+   * - cbus_pull_engine, per target
+     - ``pbuf_wr_en[t]``, ``written[t]``, ``pbuf_wr_done`` slice
+     - 21
+     - ``g_bus[t].u_written_bank``
+     - a word for the target, ``pbuf_wr_en[t]``, or ``pbuf_wr_done`` apart
+       from ``written[t]``
+
+These are 482 of the 687 reset flops of the core domain that no gate clocked
+before. The rest stay on the free clock for one of three reasons. Their load
+condition is true in most cycles of the workload (the queue's ``count`` and
+the read side's ``reserve``, which move on either of two events, the
+arbiter's credits and grant registers, the push arbiter's ``current`` and
+``remaining``). They are single flops or pairs, for which a gate costs as much
+as it saves (about 3.5 uW against 3.4 to 4.5 uW of clock per flop). Or they
+load on an input port through a path that the gate's earlier clock would
+shorten (``pull_data_ready``). The pull engine's ``pending_target`` and
+``pending_words`` follow the list head in every cycle and would need a
+compare behind the list's read mux. Flops on ``clk_half``, ``clk_qtr`` and
+``clk_ring``, the reset synchronizers and the divider keep their load enables.
+
+The flops behind one gate must lie within 600 um of each other, the threshold
+of section Clock tree. ``make tree_budget_gates`` gives each bank gate's box
+from the placed DEF and its branch's latest sink before and after padding.
+
+Pull bus registers
+~~~~~~~~~~~~~~~~~~
+
+In release 1.1 one set of bus registers (``pbuf_wr_addr``, 9 flops, and
+``pbuf_wr_data``, 32 flops) behind ``u_bus_gate`` fed the write ports of all
+four pull buffers. The placer put each register between the read mux of the
+capture registers along the north edge and the four buffers in two macro
+rows, so the 41 flops spread over three clusters up to 1.2 mm apart, and the
+tree below their gate was the latest branch of ``clk_core``. In the
+low-power layout each target has a copy, ``g_bus[t]``, loaded only with that
+target's words (``accept_q`` with ``accept_target`` equal to t) and placed at
+that target's pull buffer. A buffer is written in the cycle after its copy
+loads, so it takes the same address and data as in release 1.1. Between
+writes a copy holds its last word, where the shared registers of release 1.1
+followed the other targets, and the buffer's chip select is inactive.
+
+Proof of the enables
+~~~~~~~~~~~~~~~~~~~~
+
+``make lp_bank_proof`` synthesizes the low-power sources with the SRAM
+wrappers and the target shell of ECO 1, which leaves the macro port gates out,
+and compares the netlist with ECO 1's RTL register by register, each clock
+gate read as the load enable of its registers. The reference has the pull bus
+registers copied per target (``lp/proof/pull_bus.patch``), so that every
+register has a partner of the same name. The check covers every state, so an
+enable that misses a term fails even where the term matters only in an
+unreachable state. ``make lp_bank_proof_bad`` drops bus 1 from a queue's write
+pointer enable (``tests/cases/lp_bank_enable_short.patch``), and the proof
+finds the difference. The step from the shared bus registers to the copies is
+not part of this proof. It is covered by the equivalence of the netlist with
+the patched RTL and by the bench, whose pull tests read back every word
+written into the pull buffers.
+
 Macro clock branches
 ~~~~~~~~~~~~~~~~~~~~
 
 Each macro gate is placed beside its macro's clock pin and drives that pin
 alone. The clock tap script moves every bank gate to the middle of its sinks,
 which for a macro gate is the one pin. The macro gates hang on the gated taps
-of ``clk_core``, and the pad step pads each gate's input so that its pin
-arrives with the other branches.
+of ``clk_core``, and the pad step pads each gate's branch behind the gate so
+that its pin arrives with the other branches. A pad behind a gate switches
+only in the cycles that the gate passes. The gate's own clock then arrives
+earlier by the pads' delay, which comes out of the enable's setup slack.
 
 In the base grade the latest sinks arrive 3.372 to 3.380 ns after the
 ``clk_core`` pin at the slow corner, against the 3.5 ns limit. Because the
@@ -1395,7 +1561,7 @@ the whole tree. The delay of a macro gate must therefore come out of the
 padding or the wire of the gate's branch. The pad step's report
 (``reports/8_cts.taps.txt``) gives each macro gate's latest sink before and
 after padding, which is the arrival of its macro clock pin, and the pads put
-in front of the gate.
+behind the gate. The register bank gates follow the same rule.
 
 Power goal
 ~~~~~~~~~~
@@ -1408,17 +1574,28 @@ Part                                                   Power
 =====================================================  ==========
 ECO 1's layout on the workload                         97.6 mW
 idle macro ports, less the gates' own power            -16.8 mW
-**Left after the macro gates**                         **80.8 mW**
+**Left after the macro gates (release 1.3)**           **80.14 mW**
+reset flops behind the bank gates                      -1.34 mW
+clock tree leaves below the bank gates                 -0.97 mW
+clock pads behind the gates                            -0.75 mW
+bank gates, lines, logic and repair of the enables     +0.89 mW
+**Release 1.4 layout**                                 **77.97 mW**
 goal                                                   80.0 mW
 =====================================================  ==========
 
-The pull buffers take 13.2 mW of the saving, since the workload is read-only
-and never accesses them. The push buffer read ports take about 3.7 mW, idle
-in 52% of the core cycles on targets 0 to 2 and 76% on target 3. The push
-buffer write ports take a word on every target edge of the workload and save
-nothing. The remaining 0.8 mW must come from the clocked core-domain reset
-flops (about 2.9 mW), the 2 mW of the repair buffers and the clock tree's
-balancing pads (1.7 mW). The goal is therefore tight.
+The pull buffers take 13.2 mW of the macro gates' saving, since the workload
+is read-only and never accesses them. The push buffer read ports take about
+3.7 mW, idle in 52% of the core cycles on targets 0 to 2 and 76% on target 3.
+The push buffer write ports take a word on every target edge of the workload
+and save nothing. After the macro gates the layout of release 1.3 drew
+80.14 mW, and two layouts of one netlist had differed by 0.28 mW for a change
+that did not touch power, so the bank gates aim at 79.0 mW or less. The
+figures of release 1.4 are those of the run record of the register bank gates
+(sign-off power check, typical corner, from the layout of commit 1912698):
+the pull engine's banks never open on the workload, the targets' banks open
+in 23% to 91% of its cycles, and pads behind a gate switch only with it.
+The bank gates draw 0.22 mW more than the gates of release 1.3, and clock
+lines, logic and repair buffering grew by about 0.7 mW.
 
 Recovery margins
 ~~~~~~~~~~~~~~~~
@@ -1452,10 +1629,7 @@ the switching of the wires that they drive. Taking out the 3,642 buffers of
 the tree stage's setup repair that drove pins with over 2 ns of slack saved
 0.02 mW once the nets were repaired for slew again, and the tree stage's
 power recovery down to 0.3 ns broke the floor of section Recovery margins.
-Neither is part of the layout. The 649 reset flops of the core domain
-(about 2.9 mW) are clocked on every edge while most of them hold. Gating
-their banks was not tried, since the goal is met without it, so they stay as
-in release 1.1.
+Neither is part of the layout. No power recovery runs in release 1.4.
 
 Estimates
 ---------

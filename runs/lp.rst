@@ -194,7 +194,7 @@ at the slow corner, where the model gives 26.2898 ns against the block's 26.3005
 the common clock path's credit, 10.7 ps apart against the tolerance of 10 ps. The model is
 the more pessimistic one there. The path runs through a repair buffer and two hold buffers
 to ``u_read.push_in_valid``. Every other model port agreed within 5.8 ps and every port of
-the SDC files within 0.1 ps.
+the SDC files within 0.6 ps.
 
 The second layout's figures come from sign-off's slack, electrical, power, IR, clocks, SDC,
 constrained and exceptions checks on it (all passed), the flow's reports and the pad step's

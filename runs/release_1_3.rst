@@ -64,7 +64,7 @@ figure::
 
 The model is 10.7 ps more pessimistic than the block there, against the tolerance of 10 ps.
 Every other model figure agreed within 9.0 ps, and every port of the hand-off SDC files with
-the flow's constraints within 0.1 ps. ``make lp_handoff_bad`` and ``make handoff_bad`` refused
+the flow's constraints within 0.6 ps. ``make lp_handoff_bad`` and ``make handoff_bad`` refused
 the renamed pin, the swapped corner models, the SDC that sources a helper, the SDC without
 one port's delay and the model against the half-rate clock, and the low-power abstract with
 ``cmd_valid[3]`` moved one track. ``make grade91_handoff_bad`` refused the moved pin and an
