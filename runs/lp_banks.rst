@@ -82,8 +82,16 @@ reference, register by register with every clock gate read as a load enable::
 ``make lp_bank_proof_bad`` drops bus 1 from a queue's write pointer enable, and the proof
 ends NOT-EQUIVALENT (exit 1) at ``hash_cmd_addr[0]``. Two other bad copies, tried while the
 enables were written, ended undecided (exit 2) and are not kept (review row R41). The bench
-on the patched copy passed its twelve runs (``make lp_ci``, and sign-off below). The bench
-was not run on the bad copy of the proof, which is a proof input only.
+on the patched copy passed its twelve runs (``make lp_ci``), and the bad copy of the proof,
+which is a proof input only, was not run on the bench.
+
+The full sign-off of ``e0e983f`` passed its coverage check with 100% of lines but 97.39% of
+branches. Seven branches could not be reached: in six gated blocks of the queues and the
+read side the code kept the test of the enable (``if (pop)``, and the queue's two-way write
+pointer test) inside a block that the gate clocks only when that enable is true, so the
+branch that holds was dead. The blocks now assign the next value without the test, which
+also drops the flops' enable muxes from the netlist. Layout, proof and bench were run again
+on the change (below).
 
 Pull bus registers
 ------------------
