@@ -135,26 +135,28 @@ Power by class
 --------------
 
 From sign-off's power check (``scripts/power_classes.py``), release 1.3 from its clean
-checkout, the others from ``make lp_power`` on the layouts of the commits named.
+checkout, the others from ``make lp_power`` on the layouts of the commits named. The last
+column is the layout without the dead branches, whose netlist lost the enable muxes of the
+gated flops.
 
-======================================  ========  ========  ========  ========
-Class                                   1.3       e10d2cb   1912698   e0e983f
-======================================  ========  ========  ========  ========
-SRAM macros, own power                  5.29      5.28      5.28      5.29
-clock pads                              1.20      1.45      0.45      0.50
-clock lines and taps                    4.64      4.80      4.90      4.90
-clock tree leaves                       4.59      3.67      3.62      3.62
-clock gates                             0.72      1.02      0.94      0.96
-repair buffers, all kinds               9.96      10.52     10.18     9.88
-hold buffers                            0.25      0.16      0.24      0.24
-port buffers                            0.17      0.17      0.18      0.19
-registers, sdfrtp                       3.67      2.36      2.33      2.33
-registers, sdfxtp                       3.68      3.66      3.66      3.65
-registers, sedfxtp and other            1.64      1.55      1.54      1.55
-logic                                   4.32      4.73      4.63      4.71
-macro allowance                         40.00     40.00     40.00     40.00
-total, mW                               80.14     79.37     77.97     77.81
-======================================  ========  ========  ========  ========
+======================================  ========  ========  ========  ========  ========
+Class                                   1.3       e10d2cb   1912698   e0e983f   eaffd7c
+======================================  ========  ========  ========  ========  ========
+SRAM macros, own power                  5.29      5.28      5.28      5.29      5.29
+clock pads                              1.20      1.45      0.45      0.50      0.73
+clock lines and taps                    4.64      4.80      4.90      4.90      5.03
+clock tree leaves                       4.59      3.67      3.62      3.62      3.55
+clock gates                             0.72      1.02      0.94      0.96      0.94
+repair buffers, all kinds               9.96      10.52     10.18     9.88      9.41
+hold buffers                            0.25      0.16      0.24      0.24      0.36
+port buffers                            0.17      0.17      0.18      0.19      0.18
+registers, sdfrtp                       3.67      2.36      2.33      2.33      2.32
+registers, sdfxtp                       3.68      3.66      3.66      3.65      3.66
+registers, sedfxtp and other            1.64      1.55      1.54      1.55      1.53
+logic                                   4.32      4.73      4.63      4.71      4.28
+macro allowance                         40.00     40.00     40.00     40.00     40.00
+total, mW                               80.14     79.37     77.97     77.81     77.28
+======================================  ========  ========  ========  ========  ========
 
 The layout of ``e10d2cb`` had every pad in front of its gate. Its 309 pads, 261 of them in
 front of gates, drew 1.45 mW, more than release 1.3's, because the 56 new gates' branches

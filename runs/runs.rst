@@ -29,6 +29,10 @@ lp_recover      \-      routed, power    +0.079     0         +0.076 not recorde
 lp_second       aa54679 partial sign-off +0.569     0         +0.112 2,424 (adjusted)  \-    37,463          461,209
 lp_third        \-      routed, power    +0.250     0         +0.408 not recorded      \-    not recorded    not recorded
 lp_release      f12d530 full sign-off    +0.569     0         +0.112 2,424 (adjusted)  0     37,463          461,209
+lp_banks        e10d2cb routed, power    +0.599     0         +0.101 not recorded      \-    not recorded    not recorded
+lp_pads_behind  1912698 partial sign-off +0.449     0         +0.102 not recorded      \-    not recorded    not recorded
+lp_pads_driven  e0e983f full sign-off    +0.757     0         +0.099 not recorded      0     37,562          469,027
+lp_no_dead      eaffd7c partial sign-off see text   0         \-     not recorded      \-    not recorded    not recorded
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
 The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
@@ -61,6 +65,15 @@ clusters and takes the flow's routed figures and sign-off's power (80.42 mW), an
 kept. lp_release is lp_second rebuilt from a clean checkout of release 1.3 and signed off in
 full, failing only its power goal (``release_1_3.rst``).
 
+lp_banks to lp_no_dead are the register bank gates of release 1.4 (``lp_banks.rst``).
+lp_banks takes the flow's routed figures and sign-off's power (79.37 mW). lp_pads_behind puts
+every gate's pads behind it and takes the flow's routed figures; its sign-off passed 17
+checks and failed the clock slew at the typical corner before it was stopped in DRC
+(77.97 mW). lp_pads_driven keeps pads in front of a gate that drives its registers directly,
+and its full sign-off passed 28 checks (77.81 mW), failing only on the pending power row with
+nothing under it and on the record of release 1.3's power, with 97.39% of branches covered.
+lp_no_dead takes the dead branches out of the gated blocks (77.28 mW, 100% of branches).
+
 Records:
 
 * ``synth_first.rst``: the first full-size synthesis at CQ_DEPTH 16, the trial placement, the
@@ -87,6 +100,8 @@ Records:
 * ``lp.rst``: the low-power layout, its power by class before and after, the macro gates'
   tree budget and timing, the repair buffering and the two recovery trials, its sign-off, and
   the mixed-traffic estimate of the macros.
+* ``lp_banks.rst``: the register bank gates of the low-power layout, the reset flop table with
+  load activity, the pull bus copies, the clock pads behind the gates, and power by class.
 * ``mutants.rst``: the survivor of sign-off's default mutant draw and the test that now
   catches it.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote on the detour_split
