@@ -1575,11 +1575,11 @@ Part                                                   Power
 ECO 1's layout on the workload                         97.6 mW
 idle macro ports, less the gates' own power            -16.8 mW
 **Left after the macro gates (release 1.3)**           **80.14 mW**
-reset flops behind the bank gates                      -1.34 mW
-clock tree leaves below the bank gates                 -0.97 mW
-clock pads behind the gates                            -0.75 mW
-bank gates, lines, logic and repair of the enables     +0.89 mW
-**Release 1.4 layout**                                 **77.97 mW**
+reset flops behind the bank gates                      -1.35 mW
+clock tree leaves below the bank gates                 -1.04 mW
+clock pads behind the gates                            -0.47 mW
+bank gates, lines, logic and repair, net              +0.01 mW
+**Release 1.4 layout**                                 **77.28 mW**
 goal                                                   80.0 mW
 =====================================================  ==========
 
@@ -1591,11 +1591,12 @@ and save nothing. After the macro gates the layout of release 1.3 drew
 80.14 mW, and two layouts of one netlist had differed by 0.28 mW for a change
 that did not touch power, so the bank gates aim at 79.0 mW or less. The
 figures of release 1.4 are those of the run record of the register bank gates
-(sign-off power check, typical corner, from the layout of commit 1912698):
+(sign-off power check, typical corner, from the layout of commit eaffd7c):
 the pull engine's banks never open on the workload, the targets' banks open
 in 23% to 91% of its cycles, and pads behind a gate switch only with it.
-The bank gates draw 0.22 mW more than the gates of release 1.3, and clock
-lines, logic and repair buffering grew by about 0.7 mW.
+The bank gates draw 0.22 mW more than the gates of release 1.3 and the clock
+lines 0.39 mW more, while the repair buffers and logic drew 0.59 mW less in this
+layout.
 
 Recovery margins
 ~~~~~~~~~~~~~~~~
