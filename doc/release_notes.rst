@@ -54,9 +54,12 @@ Known limits
 
 Those of release 1.3 stand, less the power miss and the hand-off figure. In addition:
 
-* The worst register pair of the low-power layout is 0.057 ns inside the 0.6 ns limit,
-  between the command bus registers, which feed all four queues, and the pull list. The 0.1
-  ns sought for it was not reached.
+* The command bus registers feed all four command queues and were not split. They hold the
+  latest clock sink of the low-power layout (3.370 ns), and in the layout before the release
+  one of them was in a register pair 0.057 ns inside the 0.6 ns limit.
+* In sign-off's default mutant draw on the low-power sources one control mutant survives
+  (``g_target[1].u_tgt.u_read.space_ge16`` stuck at 1). The bench is locked, so no test was
+  added.
 * The proof of the enables takes its reference with the pull bus registers already copied per
   target, so the step to the copies rests on the netlist's equivalence with the patched RTL
   and on the bench (review row R39). Two bad copies tried during the work ended undecided

@@ -115,11 +115,15 @@ clock pads, all taps and gates                 234, 1.20 mW          179, see Po
 worst register pair, ``clk_core``              0.582 ns              0.543 ns
 =============================================  ====================  ==================================
 
-The worst register pair of ``clk_core`` now runs from the command bus register
-``u_bus.g_bus[0].stored[61]``, the latest sink at 3.361 ns, to an entry of the pull list,
-and is 0.057 ns inside the 0.6 ns limit, short of the 0.1 ns sought. The command bus
-registers feed all four command queues, as the pull bus registers fed the four buffers, and
-were not split.
+In the layout of ``e0e983f`` the worst register pair of ``clk_core`` ran from the command bus
+register ``u_bus.g_bus[0].stored[61]``, the latest sink at 3.361 ns, to an entry of the pull
+list, 0.057 ns inside the 0.6 ns limit. The command bus registers feed all four command
+queues, as the pull bus registers fed the four buffers, and were not split. In the layout of
+``eaffd7c``, whose gated blocks lost their enable muxes, the command bus register is still
+the latest sink (3.370 ns), but the worst pair of any two domains is 0.433 ns, inside
+``clk_qtr`` (``push_in_err`` to ``error_flag[2]`` of target 3), and the worst within
+``clk_core`` 0.362 ns, from a capture register to a pull bus copy. That leaves 0.167 ns to the
+limit, and the 0.1 ns sought is met by this layout and not by the one before.
 
 Clock pads
 ----------
