@@ -32,7 +32,7 @@ lp_release      f12d530 full sign-off    +0.569     0         +0.112 2,424 (adju
 lp_banks        e10d2cb routed, power    +0.599     0         +0.101 not recorded      \-    not recorded    not recorded
 lp_pads_behind  1912698 partial sign-off +0.449     0         +0.102 not recorded      \-    not recorded    not recorded
 lp_pads_driven  e0e983f full sign-off    +0.757     0         +0.099 not recorded      0     37,562          469,027
-lp_no_dead      eaffd7c partial sign-off see text   0         \-     not recorded      \-    not recorded    not recorded
+lp_no_dead      eaffd7c partial sign-off +0.497     0         +0.094 not recorded      \-    not recorded    not recorded
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
 The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
@@ -72,7 +72,9 @@ checks and failed the clock slew at the typical corner before it was stopped in 
 (77.97 mW). lp_pads_driven keeps pads in front of a gate that drives its registers directly,
 and its full sign-off passed 28 checks (77.81 mW), failing only on the pending power row with
 nothing under it and on the record of release 1.3's power, with 97.39% of branches covered.
-lp_no_dead takes the dead branches out of the gated blocks (77.28 mW, 100% of branches).
+lp_no_dead takes the dead branches out of the gated blocks (77.28 mW, 100% of branches) and
+takes sign-off's figures from a run of 22 checks without bench, mutants, gate-level
+simulation, DRC and LVS, which the release run made.
 
 Records:
 
