@@ -406,8 +406,8 @@ finding.
        ``cbus_lp``. In the release run of 1.3 the check still failed on one
        figure (``hash_push_valid`` setup at the slow corner, the model
        10.7 ps more pessimistic than the block against 10 ps). With the
-       layout of release 1.4 (work tree at ``e0e983f``) every model figure is
-       within 8.0 ps (R42).
+       layout of release 1.4 every model figure is within 7.5 ps (release
+       run of 1.4, R42).
    * - R33
      - medium
      - A gate adds its delay to a macro's clock branch. Were a macro branch
@@ -508,8 +508,9 @@ finding.
        more pessimistic than the block. The cause inside the model writer
        was not isolated further.
      - None in the views. In the layout of release 1.4 the port drives a
-       clkbuf_4 and one delay cell, and the model agrees within 1.5 ps on
-       that port and 8.0 ps on every port (work tree at ``e0e983f``).
+       clkbuf_1 and two inverters with no hold buffer, and the model agrees
+       within 0.3 ps on that port and 7.5 ps on every port (release run of
+       1.4).
      - ``make lp_handoff``
    * - R43
      - medium

@@ -567,23 +567,22 @@ since the constraints leave ``clk_core`` on the gates. ``make lp_handoff_bad`` s
 check refusing the base's bad inputs on these views and a copy of the abstract with one pin
 moved.
 
-The figures below come from ``make lp_handoff`` on the layout of the work tree at
-``e0e983f`` (``runs/lp_banks.rst``), with release 1.3's from its release run
-(``runs/release_1_3.rst``). The register bank gates of release 1.4 are inside the block and
+The figures below come from the release runs of release 1.3 and 1.4
+(``runs/release_1_3.rst``, ``runs/release_1_4.rst``). The register bank gates of release 1.4 are inside the block and
 change no pin or port budget.
 
 ========================================================  ===================  ===================  ===================
 Figure                                                    Release 1.1          Low power, 1.3       Low power, 1.4
 ========================================================  ===================  ===================  ===================
 ``clk_core``, ``clk_half``, ``clk_qtr``                   12.0, 24.0, 48.0 ns  12.0, 24.0, 48.0 ns  12.0, 24.0, 48.0 ns
-port slacks, flow SDC against hand-off SDC                within 0.2 ps        within 0.6 ps        within 0.6 ps
-model against the block, four ports                       within 8.2 ps        within 10.7 ps       within 8.0 ps
+port slacks, flow SDC against hand-off SDC                within 0.2 ps        within 0.6 ps        within 0.3 ps
+model against the block, four ports                       within 8.2 ps        within 10.7 ps       within 7.5 ps
 pins and port shapes as the base's abstract               not compared         1,494 and 1,687      1,494 and 1,687
 ========================================================  ===================  ===================  ===================
 
 In release 1.3 the 10.7 ps was ``hash_push_valid`` setup at the slow corner, where the model
 was the more pessimistic, over the check's tolerance of 10 ps. In release 1.4 that port
-agrees within 1.5 ps and the check passes (review row R42).
+agrees within 0.3 ps and the check passes (review row R42).
 
 Estimates
 ---------

@@ -50,16 +50,16 @@ cbus_grade91,wire_length_um,3.10839e+06
 cbus_lp,bench_cmd_latency_half,6
 cbus_lp,bench_cmd_per_cycle,1.75
 cbus_lp,bench_push_per_cycle,1.75
-cbus_lp,cell_area_um2,461209
+cbus_lp,cell_area_um2,463901
 cbus_lp,core_area_um2,4.98587e+06
 cbus_lp,die_area_um2,5.08897e+06
 cbus_lp,excepted_endpoints,1362
 cbus_lp,exceptions,10
-cbus_lp,hold_slack_ns,0.111838
+cbus_lp,hold_slack_ns,0.094113
 cbus_lp,max_delays_ns,12
 cbus_lp,period_ns,12
-cbus_lp,power_mw,80.1435
-cbus_lp,setup_slack_ns,0.568559
-cbus_lp,synth_cells,24581
-cbus_lp,timed_endpoints,48466
-cbus_lp,wire_length_um,3.12937e+06
+cbus_lp,power_mw,77.2808
+cbus_lp,setup_slack_ns,0.497089
+cbus_lp,synth_cells,24785
+cbus_lp,timed_endpoints,49246
+cbus_lp,wire_length_um,3.10241e+06
