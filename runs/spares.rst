@@ -34,21 +34,21 @@ Every own check passed as well, each also on its bad input (scan shift, four-sta
 tree budget, floorplan placed and routed, clock check). The structure check took the spares'
 open outputs and tied inputs without an entry.
 
-==========================  ========================  =========================
+==========================  =========================  =========================
 Figure                      Release 1.0 (``919867a``)  With spares (``7f25626``)
-==========================  ========================  =========================
-Setup slack                 +0.791 ns                 +1.030 ns
-Hold slack                  +0.095 ns                 +0.086 ns
-Placed cells                35,731                    37,785
-Cell area                   467,446 um2               463,149 um2
-Utilization                 48.51%                    48.43%
-Power                       99.2 mW                   98.6 mW
-IR drop                     0.061%                    0.061%
-Port skew                   0.257 ns                  0.253 ns
-Latest sink, slow / fast    3.390 / 1.286 ns          3.380 / 1.298 ns
-Worst pair skew, slow/fast  0.361 / 0.147 ns          0.378 / 0.130 ns
-DRC, LVS                    0, clean                  0, clean
-==========================  ========================  =========================
+==========================  =========================  =========================
+Setup slack                 +0.791 ns                  +1.030 ns
+Hold slack                  +0.095 ns                  +0.086 ns
+Placed cells                35,731                     37,785
+Cell area                   467,446 um2                463,149 um2
+Utilization                 48.51%                     48.43%
+Power                       99.2 mW                    98.6 mW
+IR drop                     0.061%                     0.061%
+Port skew                   0.257 ns                   0.253 ns
+Latest sink, slow / fast    3.390 / 1.286 ns           3.380 / 1.298 ns
+Worst pair skew, slow/fast  0.361 / 0.147 ns           0.378 / 0.130 ns
+DRC, LVS                    0, clean                   0, clean
+==========================  =========================  =========================
 
 The clock figures are those of the flow's clock check and are the same in both modes. The
 spares add 369 cells (351 gates and 18 tie cells). The other 1,685 cells come from the
