@@ -1578,7 +1578,7 @@ idle macro ports, less the gates' own power            -16.8 mW
 reset flops behind the bank gates                      -1.35 mW
 clock tree leaves below the bank gates                 -1.04 mW
 clock pads behind the gates                            -0.47 mW
-bank gates, lines, logic and repair, net              +0.01 mW
+bank gates, lines, logic and repair, net               +0.01 mW
 **Release 1.4 layout**                                 **77.28 mW**
 goal                                                   80.0 mW
 =====================================================  ==========
@@ -1631,6 +1631,155 @@ the tree stage's setup repair that drove pins with over 2 ns of slack saved
 0.02 mW once the nets were repaired for slew again, and the tree stage's
 power recovery down to 0.3 ns broke the floor of section Recovery margins.
 Neither is part of the layout. No power recovery runs in release 1.4.
+
+Compact outline
+---------------
+
+The compact derivative (``compact``) lays out the function of release 1.1
+(ECO 1's patched sources and their synthesis) at 12.0 ns in a slot of at most
+4,071,000 um2, 80% of the base's die, with every interface on the edge and in
+the order of the base. It has the base's targets, stages and settings except
+where this section derives a figure of its own. ``compact/compact.mk`` builds
+it in ``build/compact/``, and ``signoff/cbus_compact.toml`` signs it off with
+the slot as its die goal. The plan below was written before the first layout
+of the outline. Its demands are estimates, counted from the netlist's ports,
+the target unit's ports and the macro LEF, and checked against the base's
+global route, which ``scripts/channel_budget.py`` reads channel by channel
+(its figures below are from the base layout of release 1.4).
+
+Outline of the slot
+~~~~~~~~~~~~~~~~~~~
+
+=======================================  ==============================================
+Item                                     Value
+=======================================  ==============================================
+die, 1.6:1                               2,552.0 x 1,595.0 um, 4,070,440 um2
+core, 10 um margin snapped to rows       2,531.84 x 1,572.16 um (5,504 sites, 578 rows),
+                                         3,980,437 um2
+standard cells with scan twins           about 346,800 um2 (the base's 346,773 um2 and
+                                         ECO 1's few gates)
+macros                                   1,901,004 um2
+taps, 1.68% of the free row area         about 33,600 um2
+utilization at global placement          about 57.3%, measured at the first placement
+=======================================  ==============================================
+
+The base's 46% does not apply to the derivative. Its utilization follows
+from the netlist and the slot, and the floorplan check holds it to the
+figure measured at its global placement.
+
+Width
+~~~~~
+
+A macro row takes 2 x 683.1 + 2 x 479.78 = 2,325.76 um of the 2,531.84 um core
+width, which leaves 206.08 um for the outer margins, the two pair gaps and the
+middle column, where the base has 507.4 um. Every channel beside a macro row
+must carry the signals that run between the bands above and below the row.
+
+=============================================  ===========  ===========
+Must pass, counted per target                  Beside A     Beside B
+=============================================  ===========  ===========
+coprocessor ports of a row B target            123          none
+core-side ports of a row A target unit         none         184
+of those, the shared pull bus (41 signals)                  once for
+                                                            both targets
+row A target side to its core side             about 100    about 100
+(commands, write and read pointers, credits)
+side-face pins of the two macros of a pair     15           15
+clock lines (three clocks), resets, scan       about 10     about 15
+=============================================  ===========  ===========
+
+The coprocessor ports are 54 command, 35 write and 34 push signals. The
+target unit's core-side ports are the queue head (65 bits) with its valid
+and pop, the pull buffer write port and done pointer (52), the read pointer
+(10), the index and word outputs to the push arbiter (52) and their pops, and
+the dispatch event. In the base's global placement the row A target logic on
+the core side sits in the north band with the rest (the channel between the
+rows holds 9,400 um2 of cells), so the row A signals that reach the south band
+pass beside both rows. The base's global route has 427 nets across the middle
+line of row A and 495 across that of row B, over 507 um of channels that offer
+1,612 vertical tracks (26% and 31%).
+
+Each channel offers the met2 tracks at 0.46 um pitch and the met4 tracks at
+0.92 um pitch that lie inside it, less three met4 tracks for each power strap
+(1.6 um wide, one every 27.6 um). Every macro edge that faces a gap lies on a
+global routing grid line (6.9 um). The first arrangement keeps the base's:
+pull buffers MX at the outer edges, push buffers R0 facing each other across
+the middle column, qdr0 and qdr1 in row A and dram and hash in row B.
+
+=====================  ========  ======  ======  =======  ==============  ==============
+Channel                Width     met2    met4    Offered  Must pass, A    Must pass, B
+=====================  ========  ======  ======  =======  ==============  ==============
+west margin            52.0 um   113     50      163      about 130       about 50
+west pair gap          13.8 um   30      13      43       15              15
+middle column          75.4 um   164     73      237      about 200       about 330
+east pair gap          13.8 um   30      13      43       15              15
+east margin            51.1 um   111     49      160      about 125       about 40
+**All**                206.1 um  448     198     646      about 485       about 450
+=====================  ========  ======  ======  =======  ==============  ==============
+
+The margins carry row B's coprocessor ports to the outer parts of the south
+edge, where the base puts their pins, and the west margin the clock lines.
+The middle column carries the row A signals, which start and end at the
+north band's logic, and the shared pull bus. The totals fit at 70 to 75% of
+the tracks, against 26 to 31% in the base, and beside row B the middle column
+alone can't carry the row A signals, so some of them must turn to the
+margins. Cells are kept out of every channel during global placement (soft
+blockages), and the pair gaps hold no rows at all, since their 3.8 um of
+rows beside the keep-outs would get no taps. The base's routing adjustment
+holds back 35% of the met2 tracks for pin access among the cells. In the
+channels no cell needs them, so the derivative lowers the met2 and met4
+adjustments there to 10%, and the channels offer about 580 tracks to the
+global router.
+
+If the congestion map overflows, the next arrangements are, in order: widths
+shifted to the channels that overflow, taken from those with room; row B's
+coprocessor signals sent down the pair gaps, widened, with row B's pins
+moved towards them along the south edge in the same order; and the push
+buffers at the outer edges (R0 and its mirror MY), which puts the two pull
+buffers' port 0 faces and the shared pull bus beside the middle column.
+
+Height
+~~~~~~
+
+=======================  =========  ==============================================
+Band                     Height     Content
+=======================  =========  ==============================================
+south band               60 um      row A target side, coprocessor port registers
+row A                    416.5 um   qdr0 in the west, qdr1 in the east
+channel                  100 um     row B target side, drivers of the row A pins
+row B                    416.5 um   dram in the west, hash in the east
+north band               about      ports, arbiter, buses, queues, pull engine,
+                         575 um     push arbiter, csr and the row A core side
+=======================  =========  ==============================================
+
+The base's north band holds 318,000 um2 of cells at global placement, within
+a box of about 980 x 670 um (48% locally). At that density the logic needs
+about 663,000 um2, and the compact north band of 2,532 x 575 um offers 1.46
+mm2, so the band is not the limit. The heights below it stay the base's.
+
+Pins
+~~~~
+
+Every interface keeps its edge and every pin its place in the order along
+its edge. Engine e's command and pull data pins take the e-th eighth of the
+north edge (319.0 um, pitch 3.2 um), the shared buses the middle 240 um
+(pitch 1.7 um), and the south edge splits as in the base at 40% and 60% of
+the outer pull buffers, giving row B's ports 305 um at the outer ends (pitch
+2.5 um) and row A's the rest. ``clk_core`` and the other three control pins
+stay within 40 um of the southwest corner. The scan pins move from beside the
+macro rows, where the west margin has no room for them, to the west edge of
+the channel between the rows (pitch 3.1 um), still below the ring pins,
+which stay just above row B.
+
+Power grid, clock lines and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid keeps the base's rails, straps and pitches over the smaller
+core. The clock lines keep their rule (a line per row of taps from the
+southwest corner up the west margin and east along the row), with the line
+30 um inside the core edge instead of 70 um, inside the narrower margin. The
+spare cells keep their groups and units. The grid groups follow the grid
+rule on the new outline, and their count is reported by the placement.
 
 Estimates
 ---------
