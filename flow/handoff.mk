@@ -107,10 +107,11 @@ HANDOFF_DIVIDED = --divided 'qdr0_*' --divided 'qdr1_*' --divided 'dram_*' --div
   --model-port qdr0_push_valid --model-port qdr0_cmd_valid --model-port hash_push_valid --model-port hash_cmd_valid
 
 # A layout that must drop into another's floorplan names that layout's abstract in
-# HANDOFF_SAME_ABSTRACT, and a speed grade's SDC files must state its core period.
-handoff_grade_options = $(if $(CORE_PERIOD), --core-period $(CORE_PERIOD))$(if $(HANDOFF_SAME_ABSTRACT), --same-abstract $(HANDOFF_SAME_ABSTRACT))
+# HANDOFF_SAME_ABSTRACT, and a speed grade's SDC files must state its core period. A layout
+# with a smaller outline names in HANDOFF_SAME_PINS the abstract whose pin edges and order it keeps.
+handoff_grade_options = $(if $(CORE_PERIOD), --core-period $(CORE_PERIOD))$(if $(HANDOFF_SAME_ABSTRACT), --same-abstract $(HANDOFF_SAME_ABSTRACT))$(if $(HANDOFF_SAME_PINS), --same-pins $(HANDOFF_SAME_PINS))
 
-handoff: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py $(HANDOFF_SAME_ABSTRACT)
+handoff: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py $(HANDOFF_SAME_ABSTRACT) $(HANDOFF_SAME_PINS)
 	$(call check_handoff,$(HANDOFF_DIR)/cbus.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) \
 	  $(HANDOFF_TIMING) $(handoff_sdcs) $(HANDOFF_DIVIDED) --work $(HANDOFF_DIR)/check$(handoff_grade_options)
 
@@ -180,3 +181,24 @@ handoff_same_abstract_bad: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_hand
 	  --same-abstract $(HANDOFF_SAME_ABSTRACT) > $(HANDOFF_BAD_DIR)/pin_moved.log 2>&1
 	grep 'pin cmd_valid\[3\] differs from the reference abstract' $(HANDOFF_BAD_DIR)/pin_moved.log
 	@echo "check_handoff rejects tests/cases/handoff_pin_moved.awk against $(HANDOFF_SAME_ABSTRACT)"
+
+# A layout with its own outline must keep the reference's pin edges and order. The check must
+# refuse a copy of the abstract with cmd_valid[3] and cmd_ready[3] swapped on the north edge, and
+# one with qdr0_cmd_valid moved from the south edge to the west edge.
+.PHONY: handoff_same_pins_bad
+handoff_same_pins_bad: $(HANDOFF_VIEWS) $(FINAL_BASE).def scripts/check_handoff.py $(HANDOFF_SAME_PINS)
+	@test -n "$(HANDOFF_SAME_PINS)" || { echo "handoff_same_pins_bad needs HANDOFF_SAME_PINS"; exit 1; }
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	awk -f tests/cases/handoff_pins_swapped.awk $(HANDOFF_DIR)/cbus.lef > $(HANDOFF_BAD_DIR)/cbus_pins_swapped.lef
+	! cmp -s $(HANDOFF_DIR)/cbus.lef $(HANDOFF_BAD_DIR)/cbus_pins_swapped.lef
+	! $(call check_handoff,$(HANDOFF_BAD_DIR)/cbus_pins_swapped.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) \
+	  --same-pins $(HANDOFF_SAME_PINS) > $(HANDOFF_BAD_DIR)/pins_swapped.log 2>&1
+	grep 'along the north edge, west to east, pin [0-9]* of [0-9]* is cmd_ready\[3\] where the reference .* has cmd_valid\[3\]' \
+	  $(HANDOFF_BAD_DIR)/pins_swapped.log
+	awk -f tests/cases/handoff_pin_other_edge.awk $(HANDOFF_DIR)/cbus.lef > $(HANDOFF_BAD_DIR)/cbus_pin_other_edge.lef
+	! cmp -s $(HANDOFF_DIR)/cbus.lef $(HANDOFF_BAD_DIR)/cbus_pin_other_edge.lef
+	! $(call check_handoff,$(HANDOFF_BAD_DIR)/cbus_pin_other_edge.lef,$(HANDOFF_DIR)/cbus_slow.lib,$(HANDOFF_DIR)/cbus_fast.lib) \
+	  --same-pins $(HANDOFF_SAME_PINS) > $(HANDOFF_BAD_DIR)/pin_other_edge.log 2>&1
+	grep 'pin qdr0_cmd_valid is on the west edge, in the reference .* on the south edge' $(HANDOFF_BAD_DIR)/pin_other_edge.log
+	@echo "check_handoff rejects tests/cases/handoff_pins_swapped.awk (pin order) and" \
+	  "tests/cases/handoff_pin_other_edge.awk (pin edge) against $(HANDOFF_SAME_PINS)"

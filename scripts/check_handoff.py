@@ -350,6 +350,95 @@ def compare_abstract(macro, path, reference, reference_path):
     return problems
 
 
+# pin edges
+# A pin is on the edge nearest the centre of its shapes, measured in its own abstract's outline,
+# and on no edge when that centre is more than EDGE_REACH um inside.
+EDGE_REACH = 5.0
+EDGE_AXES = {"north": "west to east", "south": "west to east", "west": "south to north", "east": "south to north"}
+
+
+def pin_edge(ports, macro):
+    points = [(shape[2][index], shape[2][index + 1]) for port in ports for shape in port
+              for index in range(0, len(shape[2]) - 1, 2)]
+    if not points:
+        return None
+    xs = [x / 10000 for x, _ in points]
+    ys = [y / 10000 for _, y in points]
+    x, y = (min(xs) + max(xs)) / 2 + macro["origin"][0], (min(ys) + max(ys)) / 2 + macro["origin"][1]
+    width, height = macro["size"]
+    distances = {"west": abs(x), "east": abs(width - x), "south": abs(y), "north": abs(height - y)}
+    edge = min(distances, key=distances.get)
+    along = x if edge in ("north", "south") else y
+    return edge, along, distances[edge]
+
+
+# A derivative with its own outline keeps the reference's pins, each on the same edge and in the
+# same order along it. Its pin shapes and SIZE are its own and are held to its own DEF die.
+def compare_pin_edges(macro, path, reference, reference_path):
+    problems = []
+    differing = []
+    placed = {}
+    reference_placed = {}
+    for name in list(reference["shapes"]) + [name for name in macro["shapes"] if name not in reference["shapes"]]:
+        if name not in macro["shapes"]:
+            differing.append(f"{path}: pin {name} is missing, the reference {reference_path} has it")
+            continue
+        if name not in reference["shapes"]:
+            differing.append(f"{path}: pin {name} is not in the reference {reference_path}")
+            continue
+        direction, use, ports = macro["shapes"][name]
+        reference_direction, reference_use, reference_ports = reference["shapes"][name]
+        if (direction, use) != (reference_direction, reference_use):
+            differing.append(f"{path}: pin {name} is {direction} {use}, in the reference {reference_path} "
+                             f"{reference_direction} {reference_use}")
+        layers = sorted({shape[0] for port in ports for shape in port})
+        reference_layers = sorted({shape[0] for port in reference_ports for shape in port})
+        if layers != reference_layers:
+            differing.append(f"{path}: pin {name} is on {' '.join(layers) or 'no layer'}, in the reference "
+                             f"{reference_path} on {' '.join(reference_layers) or 'no layer'}")
+        found = pin_edge(ports, macro)
+        reference_found = pin_edge(reference_ports, reference)
+        if reference_found is None:
+            differing.append(f"{reference_path}: pin {name} has no shape")
+            continue
+        if found is None:
+            differing.append(f"{path}: pin {name} has no shape")
+            continue
+        reference_edge, reference_along, reference_distance = reference_found
+        if reference_distance > EDGE_REACH:
+            # supply straps across the outline (VPWR, VGND) are on no edge, so only use and layers count
+            if reference_use in ("POWER", "GROUND"):
+                continue
+            differing.append(f"{reference_path}: pin {name} is {reference_distance:.3f} um inside the {reference_edge} "
+                             f"edge, on no edge")
+            continue
+        edge, along, distance = found
+        if distance > EDGE_REACH:
+            differing.append(f"{path}: pin {name} is {distance:.3f} um inside the {edge} edge, on no edge, "
+                             f"in the reference {reference_path} on the {reference_edge} edge")
+        elif edge != reference_edge:
+            differing.append(f"{path}: pin {name} is on the {edge} edge, in the reference {reference_path} "
+                             f"on the {reference_edge} edge")
+        else:
+            placed.setdefault(edge, []).append((along, name))
+            reference_placed.setdefault(edge, []).append((reference_along, name))
+    problems += differing[:8]
+    if len(differing) > 8:
+        problems.append(f"{path}: {len(differing)} differences in the pins against the reference {reference_path}")
+
+    # order along each edge
+    for edge, axis in EDGE_AXES.items():
+        order = [name for _, name in sorted(placed.get(edge, []))]
+        reference_order = [name for _, name in sorted(reference_placed.get(edge, []))]
+        for position, (name, reference_name) in enumerate(zip(order, reference_order)):
+            if name != reference_name:
+                problems.append(f"{path}: along the {edge} edge, {axis}, pin {position + 1} of {len(order)} is {name} "
+                                f"where the reference {reference_path} has {reference_name}")
+                break
+    counts = {edge: len(placed[edge]) for edge in EDGE_AXES if edge in placed}
+    return problems, counts
+
+
 # netlist
 
 def read_netlist(path, top):
@@ -894,6 +983,9 @@ def main():
                         help="abstract of another layout of the block whose outline (SIZE, ORIGIN) and pins (name, direction, "
                              "use, layers and port shapes) the LEF must repeat, so that both drop into one floorplan. Antenna "
                              "figures and obstructions follow each layout's own wiring and are not compared.")
+    parser.add_argument("--same-pins", metavar="LEF",
+                        help="abstract of a layout with another outline whose pins (name, direction, use and layers) the LEF "
+                             "must repeat, each on the same edge and in the same order along it")
     parser.add_argument("--core-period", type=float, metavar="NS",
                         help="period of the first --clock that every functional hand-off SDC must state")
     parser.add_argument("views", nargs="*", help="further views that must exist: GDS, reports")
@@ -904,6 +996,8 @@ def main():
     named = [args.lef, args.slow_lib, args.fast_lib, args.netlist] + sdc_paths + [path for _, path in args.spef] + args.views
     if args.same_abstract:
         named.append(args.same_abstract)
+    if args.same_pins:
+        named.append(args.same_pins)
     for path in named:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             problems.append(f"{path}: missing or empty")
@@ -959,6 +1053,15 @@ def main():
         if not found:
             shapes = sum(len(port) for _, _, ports in macro["shapes"].values() for port in ports)
             print(f"abstract: outline and {len(macro['shapes'])} pins with {shapes} port shapes as in {args.same_abstract}")
+
+    # pin edges of a layout with another outline
+    if args.same_pins:
+        reference = read_lef(args.same_pins, args.top)
+        found, counts = compare_pin_edges(macro, args.lef, reference, args.same_pins)
+        problems += found
+        if not found:
+            print(f"same pins as {args.same_pins}: {len(macro['shapes'])} pins, {sum(counts.values())} of them on "
+                  f"{len(counts)} edges in the same order (" + ", ".join(f"{edge} {count}" for edge, count in counts.items()) + ")")
 
     # clock periods
     for mode, corner, path in args.sdc:
