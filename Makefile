@@ -85,6 +85,7 @@ include flow/handoff.mk
 include eco/eco1.mk
 include grade/grade91.mk
 include lp/lp.mk
+include compact/compact.mk
 include tools/check_sim.mk
 include model/model.mk
 

@@ -425,3 +425,46 @@ proc report_placement {stage {note ""}} {
     -fields {slew cap fanout} -digits 3 > $::reports/$stage.paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/$stage.electrical.txt
 }
+
+# routing adjustments
+# The layers' adjustments hold everywhere, and band_adjustment takes a further share off in the
+# bands that hold the cells, above, between and below the macro rows.
+proc set_routing_adjustments {} {
+  foreach {layer adjustment} $::congestion_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[llength $::band_adjustment] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend rows [list [expr {[$box yMin] / double($dbu) - $::macro_halo}] [expr {[$box yMax] / double($dbu) + $::macro_halo}]]
+  }
+  set bands {}
+  set bottom [expr {[$die yMin] / double($dbu)}]
+  foreach row [lsort -real -index 0 $rows] {
+    lassign $row low high
+    if {$low > $bottom} {
+      lappend bands [list $bottom $low]
+    }
+    set bottom [expr {max($bottom, $high)}]
+  }
+  lappend bands [list $bottom [expr {[$die yMax] / double($dbu)}]]
+  set x0 [expr {[$die xMin] / double($dbu)}]
+  set x1 [expr {[$die xMax] / double($dbu)}]
+  foreach band $bands {
+    lassign $band low high
+    foreach {layer adjustment} $::band_adjustment {
+      set_global_routing_region_adjustment [list $x0 $low $x1 $high] -layer $layer -adjustment $adjustment
+    }
+    puts [format "routing band %.1f to %.1f um: %s" $low $high $::band_adjustment]
+  }
+}
+

@@ -211,6 +211,20 @@ foreach row {A B} {
   }
 }
 
+# A pair gap too narrow for tapped rows beside the keep-outs is closed to cells, where both
+# macros face it.
+dict for {target kinds} $macros {
+  set pull [[dict get $kinds pull] getBBox]
+  set push [[dict get $kinds push] getBBox]
+  set from [expr {min([$pull xMax], [$push xMax])}]
+  set to [expr {max([$pull xMin], [$push xMin])}]
+  if {($to - $from) / double($dbu) >= $blocked_gap_max} {
+    continue
+  }
+  odb::dbBlockage_create $block $from [expr {max([$pull yMin], [$push yMin])}] \
+    $to [expr {min([$pull yMax], [$push yMax])}]
+}
+
 # pins
 proc bits {name first last} {
   set names {}
@@ -310,7 +324,11 @@ set pins {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-place_edge_pins $pins west $floor(A) $row_top(B)
+if {$scan_pins_between_rows} {
+  place_edge_pins $pins west $row_top(A) $floor(B)
+} else {
+  place_edge_pins $pins west $floor(A) $row_top(B)
+}
 set pins [concat clk_ring rst_ring_n ring_in_valid [bits ring_in_data 0 7] ring_out_valid [bits ring_out_data 0 7]]
 place_edge_pins $pins west [expr {$row_top(B) + 20.0}] [expr {$row_top(B) + 120.0}]
 

@@ -97,20 +97,35 @@ $(PNR_IMAGE): flow/picture.tcl $(PNR_LEFS) $(PNR_DIR)/6_place_detail.def $(call 
 	$(call run_stamped,picture,$@,$(PICTURE_COMMAND))
 
 # floorplan and scan targets
+# The check reads the settings of the layout that the flow builds, and holds it to that layout's
+# own figures.
+FLOORPLAN_CHECK = LAYOUT_NAME=$(LAYOUT_NAME) CORE_PERIOD=$(CORE_PERIOD) python3 scripts/check_floorplan.py \
+  --settings flow/settings.tcl $(PNR_LEFS:%=--lef %)
+FLOORPLAN_BAD ?= tests/cases/floorplan_bad.def
+FLOORPLAN_BAD_MORE ?=
+
 check_floorplan: $(PNR_DIR)/5_place_global.def $(KIT_SRAM_LEFS)
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --def $< $(PNR_LEFS:%=--lef %)
+	$(FLOORPLAN_CHECK) --def $<
 
 check_floorplan_bad: $(KIT_SRAM_LEFS)
 	@mkdir -p $(PNR_DIR)
-	@! python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-	  --def tests/cases/floorplan_bad.def $(PNR_LEFS:%=--lef %) > $(PNR_DIR)/check_floorplan_bad.log 2>&1
+	@! $(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD) > $(PNR_DIR)/check_floorplan_bad.log 2>&1
 	@grep -q 'push buffer .* orientation' $(PNR_DIR)/check_floorplan_bad.log
 	@grep -q 'not on the south edge' $(PNR_DIR)/check_floorplan_bad.log
-	@echo "check_floorplan rejects tests/cases/floorplan_bad.def"
+	@for pattern in $(FLOORPLAN_BAD_MORE); do grep -q "$$pattern" $(PNR_DIR)/check_floorplan_bad.log || exit 1; done
+	@echo "check_floorplan rejects $(FLOORPLAN_BAD)"
 
 # The routed layout is held to the same targets, with its utilization only reported.
 check_floorplan_routed: $(PNR_DIR)/cbus_final.def $(KIT_SRAM_LEFS)
-	python3 scripts/check_floorplan.py --routed --settings flow/settings.tcl --def $< $(PNR_LEFS:%=--lef %)
+	$(FLOORPLAN_CHECK) --routed --def $<
+
+# global route guides and a DEF of the same database, for the channel budget
+CHANNEL_GUIDES_OUTPUTS = $(PNR_DIR)/9_route_global.guide $(PNR_DIR)/9_route_global.def
+.PHONY: channel_guides
+channel_guides: $(CHANNEL_GUIDES_OUTPUTS)
+$(CHANNEL_GUIDES_OUTPUTS) &: flow/channel_guides.tcl $(FLOW_COMMON) $(PNR_LEFS) $(PNR_DIR)/9_route_global.odb \
+  $(call stage_command_file,channel_guides)
+	$(call run_stage,channel_guides,$(CHANNEL_GUIDES_OUTPUTS))
 
 # scan stitching, clock tree and routing
 .PHONY: scan_stitch check_scan_bad cts route_global route_detail repair final gds

@@ -31,7 +31,5 @@ write_def $results/6_place_detail.def
 
 # congestion estimate
 # The global route is not kept. It only shows whether the placement will route.
-foreach {layer adjustment} $congestion_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_adjustments
 global_route -allow_congestion -verbose -congestion_report_file $reports/6_place_detail.congestion.rpt

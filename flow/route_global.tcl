@@ -6,9 +6,7 @@ setup_timing
 read_constraints_with_tree
 
 # global route
-foreach {layer adjustment} $congestion_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_adjustments
 
 global_route -verbose -congestion_report_file $reports/9_route_global.congestion.rpt
 

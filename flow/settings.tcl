@@ -14,12 +14,13 @@ if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
 
 # layout
 # LAYOUT_NAME names a layout that shares its core period with another but has settings of its
-# own, such as the low-power layout (lp) at 12.0 ns. Unset, the core period names the layout.
+# own, such as the low-power layout (lp) and the compact derivative (compact) at 12.0 ns.
+# Unset, the core period names the layout.
 set layout_name [dict get {12.0 base 11.0 grade91} $core_period]
 if {[info exists ::env(LAYOUT_NAME)] && $::env(LAYOUT_NAME) ne ""} {
   set layout_name $::env(LAYOUT_NAME)
 }
-if {$layout_name ni {base grade91 lp}} {
+if {$layout_name ni {base grade91 lp compact}} {
   error "unknown layout '$layout_name'"
 }
 
@@ -31,21 +32,26 @@ set target_names {qdr0 qdr1 dram hash}
 set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 
 # floorplan
-set core_utilization 0.46
-set frozen_die {2853.480 1783.425}
+# The compact derivative has the slot of the next chip floorplan, and its utilization is the
+# one that its netlist gives in that slot. Its pair gaps are too narrow for tapped rows, so
+# they are blocked whole, and its margins are those of the specification's Compact outline.
+set compact [expr {$layout_name eq "compact"}]
+set core_utilization [expr {$compact ? 0.574 : 0.46}]
+set frozen_die [expr {$compact ? {2552.000 1595.000} : {2853.480 1783.425}}]
 set aspect_ratio 1.6
 set core_margin 10
 set tap_area_ratio 0.0168
 set south_band 60
 set row_channel 100
-set west_margin 140
-set east_margin 140
-set column_min 120
-set pair_gap 40
+set west_margin [expr {$compact ? 50 : 140}]
+set east_margin [expr {$compact ? 50 : 140}]
+set column_min [expr {$compact ? 60 : 120}]
+set pair_gap [expr {$compact ? 13.8 : 40}]
+set blocked_gap_max [expr {$compact ? 24 : 0}]
 set pull_orient MX
 set push_orient R0
 set macro_halo 5
-set driver_strip 20
+set driver_strip [expr {$compact ? 10 : 20}]
 set gcell_pitch 6.9
 set top_edge_window {0.8 1.5}
 
@@ -55,6 +61,7 @@ set pin_layer_horizontal met3
 set pin_length 2.0
 set north_middle_width 240
 set corner_keep 30
+set scan_pins_between_rows $compact
 
 # routing layers
 set signal_layers met1-met4
@@ -68,7 +75,9 @@ set scan_map {
 }
 
 # taps
+# Row pieces narrower than the compact derivative's pair gaps would get no tap, so they go.
 set tap_distance 14
+set row_min_width [expr {$compact ? 14 : 0}]
 
 # power grid
 set power_net VPWR
@@ -92,7 +101,12 @@ set place_density 0.55
 set padded_cells {sky130_fd_sc_hd__conb_1}
 set routed_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
 set tie_padding 1
-set congestion_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Cells stay out of the compact derivative's vertical channels, so no pin access needs their
+# met2 tracks, which the outline is short of. Its met2 keeps 90% there, and the bands above,
+# between and below the macro rows take a further 26% off, about the base's 35% in all, since a
+# band's adjustment multiplies the layer's.
+set congestion_adjustment [expr {$compact ? {met1 0.45 met2 0.1 met3 0.1 met4 0.1} : {met1 0.45 met2 0.35 met3 0.1 met4 0.1}}]
+set band_adjustment [expr {$compact ? {met2 0.26} : {}}]
 
 # spare cells
 # Each group shares one tie cell, whose low output ties every spare input. The register groups
@@ -166,7 +180,7 @@ set clock_skew_limit 0.6
 # 11.0 ns grade the pull engine's bus gate clocks registers up to 1,040 um apart, and the
 # builder's own clusters of two to seven sinks stacked five levels below it, 0.05 ns over
 # the insertion limit. Clusters of up to 32 sinks within 300 um take 0.11 ns off that branch.
-set clock_leaf_clusters [dict get {base {} grade91 {32 300} lp {}} $layout_name]
+set clock_leaf_clusters [dict get {base {} grade91 {32 300} lp {} compact {}} $layout_name]
 set clock_line_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_even_cell sky130_fd_sc_hd__clkbuf_16
@@ -176,7 +190,7 @@ set clock_local_taps 3
 set clock_gate_tap_size 12
 set clock_lone_gate_span 600
 set clock_line_spacing 900
-set clock_line_margin_x 70
+set clock_line_margin_x [expr {$compact ? 30 : 70}]
 set clock_ring_mux *u_ring_mux*
 set clock_pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2
@@ -187,7 +201,7 @@ set clock_pad_tolerance 0.06
 set clock_pad_passes 3
 # The low-power layout pads a gate's branch behind the gate, where a pad only switches in the
 # cycles that the gate passes, and takes the earlier gate clock out of the enable's slack.
-set clock_pad_behind_gates [dict get {base 0 grade91 0 lp 1} $layout_name]
+set clock_pad_behind_gates [dict get {base 0 grade91 0 lp 1 compact 0} $layout_name]
 
 # global route
 set route_global_rounds 6
@@ -212,7 +226,7 @@ set repair_rounds 3
 # against 0.71 ns on a 0.18 pF wire to a push buffer's address pin. The grade's repair stage
 # therefore holds slews to 90% of the constraints' 0.75 ns, and so does the low-power
 # layout's, whose nets lose buffers. The base keeps their limit.
-set repair_max_slew [dict get {base {} grade91 0.675 lp 0.675} $layout_name]
+set repair_max_slew [dict get {base {} grade91 0.675 lp 0.675 compact {}} $layout_name]
 set repair_setup_margin 0.0
 set repair_hold_margin 0.02
 

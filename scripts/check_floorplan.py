@@ -1,18 +1,31 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import os
 import re
+import subprocess
 import sys
 
-UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.005
 ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.002
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 PIN_LAYERS = ["met2", "met3", "met4"]
-PAIR_GAP_MIN = 40.0
-COLUMN_MIN = 120.0
 CHANNEL_MIN = 14.0
+
+# Each layout's own floorplan figures. The base grade, grade 91 and the low-power layout share
+# the base's outline. The compact derivative has the slot of its own specification section:
+# its utilization is the one measured at its global placement, its pair gaps are closed to
+# cells, and its middle column and margins are those of its track budget.
+BASE_TARGETS = {"utilization": 0.46, "die_area_max": None, "pair_gap_min": 40.0, "column_min": 120.0,
+                "margin_min": 120.0, "orient": {"pull": "MX", "push": "R0"}, "blocked_gaps": False}
+LAYOUT_TARGETS = {
+    "base": BASE_TARGETS,
+    "grade91": BASE_TARGETS,
+    "lp": BASE_TARGETS,
+    "compact": {"utilization": 0.574, "die_area_max": 4071000.0, "pair_gap_min": 13.8, "column_min": 60.0,
+                "margin_min": 45.0, "orient": {"pull": "MX", "push": "R0"}, "blocked_gaps": True},
+}
 CORNER_DISTANCE = 50.0
 EDGE_DISTANCE = 5.0
 DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E"}
@@ -48,13 +61,31 @@ def tcl_words(text):
     return words
 
 
+# The settings are read by Tcl itself for the layout that LAYOUT_NAME and CORE_PERIOD name, as
+# the flow reads them, and a value with more than one word is taken as a list.
 def read_settings(path):
-    text = open(path).read()
+    environment = dict(os.environ)
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    environment.setdefault("PDK_ROOT", "/opt/pdk")
+    script = (f"source {{{path}}}\n"
+              "foreach name [lsort [info vars]] {\n"
+              "  if {[array exists $name] || $name in {env argv argv0 argc tcl_interactive}} continue\n"
+              "  puts \"$name\\t[string map {\\n { } \\t { }} [set $name]]\"\n"
+              "}\n")
+    try:
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=environment,
+                                timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as problem:
+        raise Unreadable(f"tclsh could not read {path}: {problem}")
+    if result.returncode != 0:
+        raise Unreadable(f"tclsh could not read {path}: {result.stderr.strip()[:200]}")
     settings = {}
-    for match in re.finditer(r"^set\s+(\w+)[ \t]+", text, re.M):
-        braced = text[match.end()] == "{"
-        value, _ = take_word(text, match.end())
-        settings[match.group(1)] = tcl_words(value) if braced else value
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        words = tcl_words(value)
+        settings[name] = words if len(words) > 1 else value
+    if "layout_name" not in settings:
+        raise Unreadable(f"{path} names no layout")
     return settings
 
 
@@ -157,8 +188,12 @@ def check(settings, masters, design, routed=False):
         except (TypeError, ValueError):
             raise Unreadable(f"setting {key} is not a number")
 
-    if abs(number("core_utilization") - UTILIZATION) > 1e-9:
-        errors.append(f"setting core_utilization is {settings['core_utilization']}, not {UTILIZATION}")
+    layout = settings["layout_name"]
+    if layout not in LAYOUT_TARGETS:
+        raise Unreadable(f"layout {layout} has no floorplan figures")
+    figures = LAYOUT_TARGETS[layout]
+    if abs(number("core_utilization") - figures["utilization"]) > 1e-9:
+        errors.append(f"setting core_utilization is {settings['core_utilization']}, not {figures['utilization']}")
     if abs(number("aspect_ratio") - ASPECT_RATIO) > 1e-9:
         errors.append(f"setting aspect_ratio is {settings['aspect_ratio']}, not {ASPECT_RATIO}")
     for key in ("signal_layers", "clock_layers"):
@@ -170,12 +205,13 @@ def check(settings, masters, design, routed=False):
     for key in ("pin_layer_vertical", "pin_layer_horizontal"):
         if settings.get(key) not in PIN_LAYERS:
             errors.append(f"setting {key} {settings.get(key)} is not one of {PIN_LAYERS}")
-    if settings.get("pull_orient") != "MX" or settings.get("push_orient") != "R0":
-        errors.append("settings do not turn pull buffers MX and push buffers R0")
-    if number("pair_gap") < PAIR_GAP_MIN:
-        errors.append(f"setting pair_gap {settings['pair_gap']} is under {PAIR_GAP_MIN}")
-    if number("column_min") < COLUMN_MIN:
-        errors.append(f"setting column_min {settings['column_min']} is under {COLUMN_MIN}")
+    if settings.get("pull_orient") != figures["orient"]["pull"] or settings.get("push_orient") != figures["orient"]["push"]:
+        errors.append(f"settings do not turn pull buffers {figures['orient']['pull']} and push buffers "
+                      f"{figures['orient']['push']}")
+    if number("pair_gap") < figures["pair_gap_min"]:
+        errors.append(f"setting pair_gap {settings['pair_gap']} is under {figures['pair_gap_min']}")
+    if number("column_min") < figures["column_min"]:
+        errors.append(f"setting column_min {settings['column_min']} is under {figures['column_min']}")
     halo = number("macro_halo")
     if halo <= 0:
         errors.append("setting macro_halo leaves no keep-out")
@@ -198,6 +234,8 @@ def check(settings, masters, design, routed=False):
         errors.append(f"setting frozen_die is {frozen!r}, not a width and a height")
     elif abs(width - float(frozen[0])) > 0.001 or abs(height - float(frozen[1])) > 0.001:
         errors.append(f"die {width:.3f} x {height:.3f} um is not the frozen outline {frozen[0]} x {frozen[1]} um")
+    if figures["die_area_max"] is not None and width * height > figures["die_area_max"]:
+        errors.append(f"die {width * height:.0f} um2 is over the slot of {figures['die_area_max']:.0f} um2")
     core = [min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), 0.0]
     row_height = None
@@ -238,8 +276,8 @@ def check(settings, masters, design, routed=False):
                 scan_flops += 1
     utilization = used / core_area
     # Utilization is defined at global placement, so a routed layout only reports it.
-    if not routed and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        errors.append(f"utilization {100 * utilization:.2f} % is not {100 * UTILIZATION:.0f} %")
+    if not routed and abs(utilization - figures["utilization"]) > UTILIZATION_TOLERANCE:
+        errors.append(f"utilization {100 * utilization:.2f} % is not {100 * figures['utilization']:.1f} %")
     if scan_flops == 0:
         errors.append("no scan flops")
 
@@ -252,7 +290,7 @@ def check(settings, masters, design, routed=False):
     for target, slot in zip(slots[0::2], slots[1::2]):
         slot_of[target] = tuple(tcl_words(slot))
     kind_of = {settings.get("pull_master"): "pull", settings.get("push_master"): "push"}
-    orient_of = {"pull": DEF_ORIENT["MX"], "push": DEF_ORIENT["R0"]}
+    orient_of = {kind: DEF_ORIENT[orient] for kind, orient in figures["orient"].items()}
     placed = {}
     for name, master, status, box, orient in macros:
         kind = kind_of.get(master)
@@ -295,8 +333,8 @@ def check(settings, masters, design, routed=False):
             row, side = slot_of.get(target, (None, None))
             pull, push = placed[(target, "pull")], placed[(target, "push")]
             gap = max(push[0] - pull[2], pull[0] - push[2])
-            if gap < PAIR_GAP_MIN - 0.5:
-                errors.append(f"{target} macros are {gap:.1f} um apart, under {PAIR_GAP_MIN}")
+            if gap < figures["pair_gap_min"] - 0.5:
+                errors.append(f"{target} macros are {gap:.1f} um apart, under {figures['pair_gap_min']}")
             span = (min(pull[0], push[0]), min(pull[1], push[1]), max(pull[2], push[2]), max(pull[3], push[3]))
             rows.setdefault(row, {})[side] = span
             if (side == "west") != (span[2] < (die_x0 + die_x1) / 2):
@@ -307,8 +345,11 @@ def check(settings, masters, design, routed=False):
             for row in rows.values():
                 if "west" in row and "east" in row:
                     column = row["east"][0] - row["west"][2]
-                    if column < COLUMN_MIN:
-                        errors.append(f"middle column is {column:.1f} um, under {COLUMN_MIN}")
+                    if column < figures["column_min"]:
+                        errors.append(f"middle column is {column:.1f} um, under {figures['column_min']}")
+                    for margin in (row["west"][0] - core[0], core[2] - row["east"][2]):
+                        if margin < figures["margin_min"] - 0.5:
+                            errors.append(f"an outer margin is {margin:.1f} um, under {figures['margin_min']}")
         for box in placed.values():
             for gap in (box[0] - core[0], core[2] - box[2], box[1] - core[1]):
                 if 1e-3 < gap < CHANNEL_MIN:
@@ -320,7 +361,18 @@ def check(settings, masters, design, routed=False):
                 else:
                     gap = max(other[1] - box[3], box[1] - other[3])
                 if 1e-3 < gap < CHANNEL_MIN:
-                    errors.append(f"{key[0]} {key[1]} and {other_key[0]} {other_key[1]} leave a {gap:.2f} um channel")
+                    between = (min(box[2], other[2]), max(box[1], other[1]), max(box[0], other[0]),
+                               min(box[3], other[3]))
+                    closed = any(kind == "hard" and covers(blockage, between) for kind, blockage in design["blockages"])
+                    rows_inside = [row for row in design["rows"] if between[1] <= row[1] < between[3]
+                                   and row[0] < between[2] - 1e-3 and row[2] > between[0] + 1e-3]
+                    if not figures["blocked_gaps"]:
+                        errors.append(f"{key[0]} {key[1]} and {other_key[0]} {other_key[1]} leave a {gap:.2f} um channel")
+                    elif not closed:
+                        errors.append(f"{key[0]} {key[1]} and {other_key[0]} {other_key[1]} leave a {gap:.2f} um gap "
+                                      "open to cells")
+                    elif rows_inside:
+                        errors.append(f"{key[0]} {key[1]} and {other_key[0]} {other_key[1]} leave rows in a {gap:.2f} um gap")
     if not any(kind == "soft" for kind, _ in design["blockages"]):
         errors.append("no soft blockage over the channels")
 
