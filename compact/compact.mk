@@ -22,13 +22,12 @@ compact_synth: eco1_synth
 compact_place: compact_synth
 	$(COMPACT_MAKE) place_global check_floorplan
 
-# the vertical channels beside the macro rows against the global route
+# the vertical channels beside the macro rows against the first global route
 COMPACT_LEFS = $(KIT_SRAM_LEFS:%=--lef %)
 compact_channels: compact_synth
-	$(COMPACT_MAKE) route_global
 	$(COMPACT_MAKE) channel_guides
-	python3 scripts/channel_budget.py --def $(COMPACT_PNR)/9_route_global.def $(COMPACT_LEFS) \
-	  --guides $(COMPACT_PNR)/9_route_global.guide | tee $(COMPACT_PNR)/reports/9_route_global.channels.txt
+	python3 scripts/channel_budget.py --def $(COMPACT_PNR)/channels.def $(COMPACT_LEFS) --guides $(COMPACT_PNR)/channels.guide \
+	  --congestion $(COMPACT_PNR)/reports/channels.congestion.rpt | tee $(COMPACT_PNR)/reports/channels.txt
 
 compact_layout: compact_synth
 	$(COMPACT_MAKE) final gds pictures

@@ -1,11 +1,14 @@
-# The global route of a layout as guides and a DEF of the same database, for the channel
-# budget (scripts/channel_budget.py), which counts the nets that cross each vertical channel
-# beside the macro rows.
+# The first global route of the clock tree stage's database, with the flow's adjustments, as
+# guides, a DEF and a congestion report, for the channel budget (scripts/channel_budget.py). It
+# runs before any repair, so it judges a floorplan even where global route would stop.
 source [file join [file dirname [info script]] common.tcl]
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-read_db $results/9_route_global.odb
-write_guides $results/9_route_global.guide
-write_def $results/9_route_global.def
+read_db $results/8_cts.odb
+
+set_routing_adjustments
+global_route -allow_congestion -verbose -congestion_report_file $reports/channels.congestion.rpt
+write_guides $results/channels.guide
+write_def $results/channels.def

@@ -119,11 +119,11 @@ check_floorplan_bad: $(KIT_SRAM_LEFS)
 check_floorplan_routed: $(PNR_DIR)/cbus_final.def $(KIT_SRAM_LEFS)
 	$(FLOORPLAN_CHECK) --routed --def $<
 
-# global route guides and a DEF of the same database, for the channel budget
-CHANNEL_GUIDES_OUTPUTS = $(PNR_DIR)/9_route_global.guide $(PNR_DIR)/9_route_global.def
+# the first global route of the clock tree stage's database, for the channel budget
+CHANNEL_GUIDES_OUTPUTS = $(PNR_DIR)/channels.guide $(PNR_DIR)/channels.def
 .PHONY: channel_guides
 channel_guides: $(CHANNEL_GUIDES_OUTPUTS)
-$(CHANNEL_GUIDES_OUTPUTS) &: flow/channel_guides.tcl $(FLOW_COMMON) $(PNR_LEFS) $(PNR_DIR)/9_route_global.odb \
+$(CHANNEL_GUIDES_OUTPUTS) &: flow/channel_guides.tcl $(FLOW_COMMON) $(PNR_LEFS) $(PNR_DIR)/8_cts.odb \
   $(call stage_command_file,channel_guides)
 	$(call run_stage,channel_guides,$(CHANNEL_GUIDES_OUTPUTS))
 

@@ -34,7 +34,9 @@ set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 # floorplan
 # The compact derivative has the slot of the next chip floorplan, and its utilization is the
 # one that its netlist gives in that slot. Its pair gaps are too narrow for tapped rows, so
-# they are blocked whole, and its margins are those of the specification's Compact outline.
+# they are closed to cells. Its east margin is narrower than the west one, because the first
+# arrangement's global route used 22 of the 162 tracks of a 51 um east margin beside row B
+# while the middle column overflowed there, and the west margin also carries the clock lines.
 set compact [expr {$layout_name eq "compact"}]
 set core_utilization [expr {$compact ? 0.574 : 0.46}]
 set frozen_die [expr {$compact ? {2552.000 1595.000} : {2853.480 1783.425}}]
@@ -43,8 +45,8 @@ set core_margin 10
 set tap_area_ratio 0.0168
 set south_band 60
 set row_channel 100
-set west_margin [expr {$compact ? 50 : 140}]
-set east_margin [expr {$compact ? 50 : 140}]
+set west_margin [expr {$compact ? 57 : 140}]
+set east_margin [expr {$compact ? 27 : 140}]
 set column_min [expr {$compact ? 60 : 120}]
 set pair_gap [expr {$compact ? 13.8 : 40}]
 set blocked_gap_max [expr {$compact ? 24 : 0}]

@@ -13,8 +13,10 @@ grouped by the units of their pins, so that the report says what passes where.
 
 Usage:
   channel_budget.py --def PLACED_OR_ROUTED.def --lef A.lef ... [--guides 9_route_global.guide]
-                    [--halo 5] [--top 8]
-Without --guides only the tracks are reported. Exit 1 on an unreadable input.
+                    [--congestion 9_route_global.congestion.rpt] [--halo 5] [--top 8]
+Without --guides only the tracks are reported. With --congestion the global router's report of
+overflowing routing cells is summed per channel (vertical overflow, cells whose centre lies in
+the channel and in the row's macro span). Exit 1 on an unreadable input.
 """
 import argparse
 import collections
@@ -128,6 +130,18 @@ def read_guides(path, dbu):
     return crossing
 
 
+def read_congestion(path):
+    cells = []
+    text = open(path).read()
+    for m in re.finditer(r"violation type: (\w+) congestion.*?comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s*"
+                         r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text, re.S):
+        direction, _, _, over, x0, y0, x1, y1 = m.groups()
+        cells.append((direction, int(over), (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2))
+    if text.strip() and not cells:
+        raise Unreadable(f"{path}: no congestion entry understood")
+    return cells
+
+
 def macro_label(name):
     for index, target in enumerate(TARGETS):
         if f"g_target[{index}]" in name or target in name:
@@ -216,6 +230,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--guides")
+    parser.add_argument("--congestion")
     parser.add_argument("--halo", type=float, default=0.0)
     parser.add_argument("--top", type=int, default=8)
     args = parser.parse_args()
@@ -223,6 +238,7 @@ def main():
         sizes = read_lef_sizes(args.lef)
         dbu, die, core, tracks, macros, straps, nets, clock_nets = read_def(args.def_file, sizes)
         guides = read_guides(args.guides, dbu) if args.guides else None
+        congestion = read_congestion(args.congestion) if args.congestion else None
     except (Unreadable, OSError) as error:
         print(f"channel_budget: {error}")
         return 1
@@ -231,7 +247,8 @@ def main():
     for row in channels_of(macros, core, args.halo):
         print(f"\n{row['name']}: macros from y {row['y0']:.2f} to {row['y1']:.2f}, middle line y {row['mid']:.2f}")
         print(f"{'channel':34} {'x from':>8} {'x to':>8} {'width':>7} {'met2':>5} {'met4':>5} {'strap':>5} "
-              f"{'offer':>5}" + (f" {'m2use':>5} {'m4use':>5} {'nets':>5} {'use%':>5}" if guides else ""))
+              f"{'offer':>5}" + (f" {'m2use':>5} {'m4use':>5} {'nets':>5} {'use%':>5}" if guides else "")
+              + (f" {'ovfl':>5} {'cells':>5}" if congestion is not None else ""))
         totals = collections.Counter()
         for channel in row["channels"]:
             counts = offered(channel, row["mid"], tracks, straps)
@@ -240,6 +257,13 @@ def main():
             line = (f"{name:34} {channel['x0']:8.1f} {channel['x1']:8.1f} {channel['x1'] - channel['x0']:7.1f} "
                     f"{counts['met2'][0]:5d} {counts['met4'][0]:5d} {counts['met4'][1]:5d} {offer:5d}")
             totals.update({"width": channel["x1"] - channel["x0"], "offer": offer})
+            if congestion is not None:
+                over = [c for c in congestion if c[0] == "Vertical" and row["y0"] <= c[3] < row["y1"]
+                        and channel["x0"] <= c[2] < channel["x1"]]
+                overflow = (f" {sum(c[1] for c in over):5d} {len(over):5d}")
+                totals.update({"overflow": sum(c[1] for c in over)})
+            else:
+                overflow = ""
             if guides:
                 used = {layer: set() for layer in VERTICAL}
                 for net, rects in guides.items():
@@ -248,7 +272,7 @@ def main():
                             used[layer].add(net)
                 crossing = used["met2"] | used["met4"]
                 line += (f" {len(used['met2']):5d} {len(used['met4']):5d} {len(crossing):5d} "
-                         f"{100.0 * len(crossing) / offer if offer else 0.0:5.0f}")
+                         f"{100.0 * len(crossing) / offer if offer else 0.0:5.0f}") + overflow
                 totals.update({"nets": len(crossing)})
                 groups = collections.Counter()
                 for net in crossing:
@@ -260,13 +284,14 @@ def main():
                 print(line)
                 for group, count in groups.most_common(args.top):
                     print(f"    {count:5d}  {group}")
-                if len(groups) > args.top:
+                if args.top and len(groups) > args.top:
                     print(f"    {sum(groups.values()) - sum(c for _, c in groups.most_common(args.top)):5d}  "
                           f"{len(groups) - args.top} more groups")
             else:
-                print(line)
+                print(line + overflow)
         print(f"{'all channels of ' + row['name']:34} {'':8} {'':8} {totals['width']:7.1f} {'':5} {'':5} {'':5} "
-              f"{totals['offer']:5d}" + (f" {'':5} {'':5} {totals['nets']:5d}" if guides else ""))
+              f"{totals['offer']:5d}" + (f" {'':5} {'':5} {totals['nets']:5d} {'':5}" if guides else "")
+              + (f" {totals['overflow']:5d}" if congestion is not None else ""))
     return 0
 
 

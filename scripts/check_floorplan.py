@@ -24,7 +24,7 @@ LAYOUT_TARGETS = {
     "grade91": BASE_TARGETS,
     "lp": BASE_TARGETS,
     "compact": {"utilization": 0.574, "die_area_max": 4071000.0, "pair_gap_min": 13.8, "column_min": 60.0,
-                "margin_min": 45.0, "orient": {"pull": "MX", "push": "R0"}, "blocked_gaps": True},
+                "margin_min": 27.0, "orient": {"pull": "MX", "push": "R0"}, "blocked_gaps": True},
 }
 CORNER_DISTANCE = 50.0
 EDGE_DISTANCE = 5.0
