@@ -165,6 +165,12 @@ foreach row {A B} {
     foreach kind {pull push} {
       set inst [dict get $macros $target $kind]
       set y [macro_bottom $floor($row) $size($kind,height)]
+      if {$align_macro_tops && $kind eq "push"} {
+        set y [expr {$pull_top - $size(push,height)}]
+      }
+      if {$kind eq "pull"} {
+        set pull_top [expr {$y + $size(pull,height)}]
+      }
       $inst setOrient $orient($kind)
       $inst setLocation [expr {round($x($side,$kind) * $dbu)}] [expr {round($y * $dbu)}]
       $inst setPlacementStatus FIRM

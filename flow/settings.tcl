@@ -37,6 +37,8 @@ set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 # they are closed to cells. Its east margin is narrower than the west one, because the first
 # arrangement's global route used 22 of the 162 tracks of a 51 um east margin beside row B
 # while the middle column overflowed there, and the west margin also carries the clock lines.
+# Its push buffers stand with their tops level with the pull buffers', because the 14 um notch
+# above a shorter push buffer was where the middle column's wires turned and overflowed.
 set compact [expr {$layout_name eq "compact"}]
 set core_utilization [expr {$compact ? 0.574 : 0.46}]
 set frozen_die [expr {$compact ? {2552.000 1595.000} : {2853.480 1783.425}}]
@@ -45,13 +47,14 @@ set core_margin 10
 set tap_area_ratio 0.0168
 set south_band 60
 set row_channel 100
-set west_margin [expr {$compact ? 57 : 140}]
+set west_margin [expr {$compact ? 50 : 140}]
 set east_margin [expr {$compact ? 27 : 140}]
 set column_min [expr {$compact ? 60 : 120}]
 set pair_gap [expr {$compact ? 13.8 : 40}]
 set blocked_gap_max [expr {$compact ? 24 : 0}]
 set pull_orient MX
 set push_orient R0
+set align_macro_tops $compact
 set macro_halo 5
 set driver_strip [expr {$compact ? 10 : 20}]
 set gcell_pitch 6.9
@@ -104,11 +107,11 @@ set padded_cells {sky130_fd_sc_hd__conb_1}
 set routed_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
 set tie_padding 1
 # Cells stay out of the compact derivative's vertical channels, so no pin access needs their
-# met2 tracks, which the outline is short of. Its met2 keeps 90% there, and the bands above,
-# between and below the macro rows take a further 26% off, about the base's 35% in all, since a
+# met2 tracks, which the outline is short of. Its met2 keeps 95% there, and the bands above,
+# between and below the macro rows take a further 32% off, about the base's 35% in all, since a
 # band's adjustment multiplies the layer's.
-set congestion_adjustment [expr {$compact ? {met1 0.45 met2 0.1 met3 0.1 met4 0.1} : {met1 0.45 met2 0.35 met3 0.1 met4 0.1}}]
-set band_adjustment [expr {$compact ? {met2 0.26} : {}}]
+set congestion_adjustment [expr {$compact ? {met1 0.45 met2 0.05 met3 0.1 met4 0.1} : {met1 0.45 met2 0.35 met3 0.1 met4 0.1}}]
+set band_adjustment [expr {$compact ? {met2 0.32} : {}}]
 
 # spare cells
 # Each group shares one tie cell, whose low output ties every spare input. The register groups
