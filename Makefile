@@ -142,6 +142,7 @@ ci:
 	$(MAKE) eco1_ci
 	$(MAKE) grade91_ci
 	$(MAKE) lp_ci
+	$(MAKE) compact_ci
 	$(MAKE) place_global
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
@@ -154,8 +155,8 @@ ci:
 
 # The own checks run whatever the sign-off command says, and the target fails if either failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The base is signed off
-# first, then ECO 1, which starts from the base's final layout, then the 11.0 ns grade and the
-# low-power layout.
+# first, then ECO 1, which starts from the base's final layout, then the 11.0 ns grade, the
+# low-power layout and the compact derivative.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k scan_shift scan_shift_bad xprop xprop_bad tree_budget tree_budget_bad check_floorplan \
@@ -163,6 +164,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) eco1_signoff || status=1; \
 	$(MAKE) grade91_signoff || status=1; \
 	$(MAKE) lp_signoff || status=1; \
+	$(MAKE) compact_signoff || status=1; \
 	exit $$status
 
 clean:

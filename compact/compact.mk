@@ -22,6 +22,11 @@ compact_synth: eco1_synth
 compact_place: compact_synth
 	$(COMPACT_MAKE) place_global check_floorplan
 
+# the continuous integration's share: the derivative's placement and its floorplan check
+.PHONY: compact_ci
+compact_ci: compact_place
+	$(COMPACT_MAKE) check_floorplan_bad
+
 # the vertical channels beside the macro rows against the first global route
 COMPACT_LEFS = $(KIT_SRAM_LEFS:%=--lef %)
 compact_channels: compact_synth

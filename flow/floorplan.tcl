@@ -140,14 +140,31 @@ set orient(push) $push_orient
 # and the push buffers face each other across the middle column. The macro edges on
 # either side of the gap inside a pair sit on gcell lines, because a gcell that a macro
 # edge cuts keeps only a few of its tracks and overflows there.
-set gap [expr {ceil($pair_gap / $gcell_pitch - 1e-6) * $gcell_pitch}]
-set x(west,pull) [snap_up [expr {$core_x0 + $west_margin}] 0.0 $gcell_pitch]
-set x(west,push) [snap_up [expr {$x(west,pull) + $size(pull,width) + $gap}] 0.0 $gcell_pitch]
-set x(east,pull) [snap_down [expr {$core_x1 - $east_margin - $size(pull,width)}] 0.0 $gcell_pitch]
-set x(east,push) [snap_down [expr {$x(east,pull) - $gap - $size(push,width)}] 0.0 $site_width]
-set column [expr {$x(east,push) - $x(west,push) - $size(push,width)}]
-if {$column < $column_min} {
-  error [format "middle column %.1f um is under %.1f um" $column $column_min]
+# A margin or gap setting is one width, or a width for each row.
+proc row_width {setting row} {
+  if {[llength $setting] == 1} {
+    return $setting
+  }
+  dict get $setting $row
+}
+
+foreach row {A B} {
+  set gap [expr {ceil([row_width $pair_gap $row] / $gcell_pitch - 1e-6) * $gcell_pitch}]
+  set x($row,west,pull) [snap_up [expr {$core_x0 + [row_width $west_margin $row]}] 0.0 $gcell_pitch]
+  set x($row,west,push) [snap_up [expr {$x($row,west,pull) + $size(pull,width) + $gap}] 0.0 $gcell_pitch]
+  set x($row,east,pull) [snap_down [expr {$core_x1 - [row_width $east_margin $row] - $size(pull,width)}] 0.0 $gcell_pitch]
+  set x($row,east,push) [snap_down [expr {$x($row,east,pull) - $gap - $size(push,width)}] 0.0 $site_width]
+  set column($row) [expr {$x($row,east,push) - $x($row,west,push) - $size(push,width)}]
+  if {$column($row) < $column_min} {
+    error [format "middle column %.1f um of row %s is under %.1f um" $column($row) $row $column_min]
+  }
+}
+
+# The pins below row A follow its columns.
+foreach side {west east} {
+  foreach kind {pull push} {
+    set x($side,$kind) $x(A,$side,$kind)
+  }
 }
 
 # rows
@@ -172,17 +189,17 @@ foreach row {A B} {
         set pull_top [expr {$y + $size(pull,height)}]
       }
       $inst setOrient $orient($kind)
-      $inst setLocation [expr {round($x($side,$kind) * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setLocation [expr {round($x($row,$side,$kind) * $dbu)}] [expr {round($y * $dbu)}]
       $inst setPlacementStatus FIRM
       set row_top($row) [expr {max($row_top($row), $y + $size($kind,height))}]
-      puts [format "macro %s %s at %.2f %.2f %s" $target $kind $x($side,$kind) $y $orient($kind)]
+      puts [format "macro %s %s at %.2f %.2f %s" $target $kind $x($row,$side,$kind) $y $orient($kind)]
     }
   }
 }
 if {$row_top(B) > $core_y1} {
   error "macro rows do not fit under the core top"
 }
-puts [format "floorplan: middle column %.1f um, north band %.1f um" $column [expr {$core_y1 - $row_top(B)}]]
+puts [format "floorplan: middle column %.1f um, north band %.1f um" $column(A) [expr {$core_y1 - $row_top(B)}]]
 
 # keep-outs
 set halo [expr {round($macro_halo * $dbu)}]
@@ -205,9 +222,9 @@ foreach row {A B} {
   set y0 [expr {round(($floor($row) - $macro_halo) * $dbu)}]
   set y1 [expr {round(($row_top($row) + $macro_halo) * $dbu)}]
   set channels [list \
-    $core_x0 [expr {$x(west,pull) - $keep}] \
-    [expr {$x(west,push) + $size(push,width) + $keep}] [expr {$x(east,push) - $keep}] \
-    [expr {$x(east,pull) + $size(pull,width) + $keep}] $core_x1]
+    $core_x0 [expr {$x($row,west,pull) - $keep}] \
+    [expr {$x($row,west,push) + $size(push,width) + $keep}] [expr {$x($row,east,push) - $keep}] \
+    [expr {$x($row,east,pull) + $size(pull,width) + $keep}] $core_x1]
   foreach {from to} $channels {
     if {$to - $from < 1.0} {
       continue
@@ -321,7 +338,7 @@ dict for {target slot} $target_slots {
     ${target}_push_valid [bits ${target}_push_data 0 31] ${target}_push_err]
   place_edge_pins $pins south {*}$span($row,$side)
 }
-set middle [expr {$x(west,push) + $size(push,width) + $column / 2.0}]
+set middle [expr {$x(west,push) + $size(push,width) + $column(A) / 2.0}]
 place_edge_pins {phase_half phase_qtr} south [expr {$middle - 10.0}] [expr {$middle + 10.0}]
 
 # clock, resets and test at the southwest corner, scan and ring on the west edge

@@ -38,7 +38,11 @@ set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 # arrangement's global route used 22 of the 162 tracks of a 51 um east margin beside row B
 # while the middle column overflowed there, and the west margin also carries the clock lines.
 # Its push buffers stand with their tops level with the pull buffers', because the 14 um notch
-# above a shorter push buffer was where the middle column's wires turned and overflowed.
+# above a shorter push buffer was where the middle column's wires turned and overflowed. Its
+# rows have columns of their own: beside row B the middle column takes 14 um of the east
+# margin, which carried 14 nets over 94 tracks there while the column overflowed, and beside
+# row A the pair gaps, whose side pins overflowed, take 14 um of the middle column, which was
+# 41% used there.
 set compact [expr {$layout_name eq "compact"}]
 set core_utilization [expr {$compact ? 0.574 : 0.46}]
 set frozen_die [expr {$compact ? {2552.000 1595.000} : {2853.480 1783.425}}]
@@ -48,9 +52,9 @@ set tap_area_ratio 0.0168
 set south_band 60
 set row_channel 100
 set west_margin [expr {$compact ? 50 : 140}]
-set east_margin [expr {$compact ? 27 : 140}]
+set east_margin [expr {$compact ? {A 27 B 13} : 140}]
 set column_min [expr {$compact ? 60 : 120}]
-set pair_gap [expr {$compact ? 13.8 : 40}]
+set pair_gap [expr {$compact ? {A 20.7 B 13.8} : 40}]
 set blocked_gap_max [expr {$compact ? 24 : 0}]
 set pull_orient MX
 set push_orient R0

@@ -24,7 +24,7 @@ LAYOUT_TARGETS = {
     "grade91": BASE_TARGETS,
     "lp": BASE_TARGETS,
     "compact": {"utilization": 0.574, "die_area_max": 4071000.0, "pair_gap_min": 13.8, "column_min": 60.0,
-                "margin_min": 27.0, "orient": {"pull": "MX", "push": "R0"}, "blocked_gaps": True},
+                "margin_min": 14.0, "orient": {"pull": "MX", "push": "R0"}, "blocked_gaps": True},
 }
 CORNER_DISTANCE = 50.0
 EDGE_DISTANCE = 5.0
@@ -208,7 +208,10 @@ def check(settings, masters, design, routed=False):
     if settings.get("pull_orient") != figures["orient"]["pull"] or settings.get("push_orient") != figures["orient"]["push"]:
         errors.append(f"settings do not turn pull buffers {figures['orient']['pull']} and push buffers "
                       f"{figures['orient']['push']}")
-    if number("pair_gap") < figures["pair_gap_min"]:
+    # a gap setting is one width, or a width for each macro row
+    gaps = settings.get("pair_gap")
+    gaps = [float(value) for value in (gaps[1::2] if isinstance(gaps, list) else [number("pair_gap")])]
+    if min(gaps) < figures["pair_gap_min"]:
         errors.append(f"setting pair_gap {settings['pair_gap']} is under {figures['pair_gap_min']}")
     if number("column_min") < figures["column_min"]:
         errors.append(f"setting column_min {settings['column_min']} is under {figures['column_min']}")
