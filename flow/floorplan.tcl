@@ -140,20 +140,27 @@ set orient(push) $push_orient
 # and the push buffers face each other across the middle column. The macro edges on
 # either side of the gap inside a pair sit on gcell lines, because a gcell that a macro
 # edge cuts keeps only a few of its tracks and overflows there.
-# A margin or gap setting is one width, or a width for each row.
-proc row_width {setting row} {
+# A margin setting is one width or a width for each row, and a gap setting one width or a west
+# and an east width for each row.
+proc row_width {setting row {side west}} {
   if {[llength $setting] == 1} {
     return $setting
   }
-  dict get $setting $row
+  set width [dict get $setting $row]
+  lindex $width [expr {[llength $width] == 2 && $side eq "east" ? 1 : 0}]
+}
+
+proc gcell_gap {width} {
+  expr {ceil($width / $::gcell_pitch - 1e-6) * $::gcell_pitch}
 }
 
 foreach row {A B} {
-  set gap [expr {ceil([row_width $pair_gap $row] / $gcell_pitch - 1e-6) * $gcell_pitch}]
   set x($row,west,pull) [snap_up [expr {$core_x0 + [row_width $west_margin $row]}] 0.0 $gcell_pitch]
-  set x($row,west,push) [snap_up [expr {$x($row,west,pull) + $size(pull,width) + $gap}] 0.0 $gcell_pitch]
+  set x($row,west,push) [snap_up [expr {$x($row,west,pull) + $size(pull,width) + [gcell_gap [row_width $pair_gap $row west]]}] \
+    0.0 $gcell_pitch]
   set x($row,east,pull) [snap_down [expr {$core_x1 - [row_width $east_margin $row] - $size(pull,width)}] 0.0 $gcell_pitch]
-  set x($row,east,push) [snap_down [expr {$x($row,east,pull) - $gap - $size(push,width)}] 0.0 $site_width]
+  set x($row,east,push) [snap_down [expr {$x($row,east,pull) - [gcell_gap [row_width $pair_gap $row east]] - $size(push,width)}] \
+    0.0 $site_width]
   set column($row) [expr {$x($row,east,push) - $x($row,west,push) - $size(push,width)}]
   if {$column($row) < $column_min} {
     error [format "middle column %.1f um of row %s is under %.1f um" $column($row) $row $column_min]

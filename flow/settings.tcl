@@ -33,8 +33,8 @@ set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 
 # floorplan
 # The compact derivative has the slot of the next chip floorplan, and its utilization is the
-# one that its netlist gives in that slot. Its pair gaps are too narrow for tapped rows, so
-# they are closed to cells. Its east margin is narrower than the west one, because the first
+# one that its netlist gives in that slot. Its pair gaps are kept for wires and the side pins,
+# closed to cells. Its east margin is narrower than the west one, because the first
 # arrangement's global route used 22 of the 162 tracks of a 51 um east margin beside row B
 # while the middle column overflowed there, and the west margin also carries the clock lines.
 # Its push buffers stand with their tops level with the pull buffers', because the 14 um notch
@@ -42,7 +42,9 @@ set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 # rows have columns of their own: beside row B the middle column takes 14 um of the east
 # margin, which carried 14 nets over 94 tracks there while the column overflowed, and beside
 # row A the pair gaps, whose side pins overflowed, take 14 um of the middle column, which was
-# 41% used there.
+# 41% used there. The pair gaps of both rows then carried 45 to 62 nets over 44 to 67 tracks
+# and overflowed most at row A's east gap, so they widen (A west, A east, B west, B east:
+# 20.7, 27.6, 20.7 and 20.7 um), from row A's middle column and row B's west margin.
 set compact [expr {$layout_name eq "compact"}]
 set core_utilization [expr {$compact ? 0.574 : 0.46}]
 set frozen_die [expr {$compact ? {2552.000 1595.000} : {2853.480 1783.425}}]
@@ -51,11 +53,11 @@ set core_margin 10
 set tap_area_ratio 0.0168
 set south_band 60
 set row_channel 100
-set west_margin [expr {$compact ? 50 : 140}]
+set west_margin [expr {$compact ? {A 50 B 43} : 140}]
 set east_margin [expr {$compact ? {A 27 B 13} : 140}]
 set column_min [expr {$compact ? 60 : 120}]
-set pair_gap [expr {$compact ? {A 20.7 B 13.8} : 40}]
-set blocked_gap_max [expr {$compact ? 24 : 0}]
+set pair_gap [expr {$compact ? {A {20.7 27.6} B {20.7 20.7}} : 40}]
+set blocked_gap_max [expr {$compact ? 28 : 0}]
 set pull_orient MX
 set push_orient R0
 set align_macro_tops $compact
@@ -84,9 +86,9 @@ set scan_map {
 }
 
 # taps
-# Row pieces narrower than the compact derivative's pair gaps would get no tap, so they go.
+# The compact derivative's pair gaps hold wires only, so the row pieces in them go.
 set tap_distance 14
-set row_min_width [expr {$compact ? 14 : 0}]
+set row_min_width [expr {$compact ? 18 : 0}]
 
 # power grid
 set power_net VPWR

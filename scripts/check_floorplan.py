@@ -210,7 +210,8 @@ def check(settings, masters, design, routed=False):
                       f"{figures['orient']['push']}")
     # a gap setting is one width, or a width for each macro row
     gaps = settings.get("pair_gap")
-    gaps = [float(value) for value in (gaps[1::2] if isinstance(gaps, list) else [number("pair_gap")])]
+    gaps = [float(value) for row in (gaps[1::2] if isinstance(gaps, list) else [settings.get("pair_gap")])
+            for value in tcl_words(row)]
     if min(gaps) < figures["pair_gap_min"]:
         errors.append(f"setting pair_gap {settings['pair_gap']} is under {figures['pair_gap_min']}")
     if number("column_min") < figures["column_min"]:
