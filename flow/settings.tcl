@@ -108,9 +108,11 @@ set place_density 0.55
 # The tie cell breaks the kit's npc.2 spacing beside some cells, so it keeps a site free on
 # either side in every legalization. o21ai_0 does the same beside and2_0, and is padded in
 # the legalizations after the clock tree only, because padding it from global placement on
-# moved the whole placement and put 0.3 ns on the latest clock sink.
+# moved the whole placement and put 0.3 ns on the latest clock sink. In the compact derivative
+# and2_0 broke npc.2 beside three clkbuf_1 hold buffers, so it is padded there too.
 set padded_cells {sky130_fd_sc_hd__conb_1}
-set routed_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
+set routed_padded_cells [concat {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0} \
+  [expr {$compact ? {sky130_fd_sc_hd__and2_0} : {}}]]
 set tie_padding 1
 # Cells stay out of the compact derivative's vertical channels, so no pin access needs their
 # met2 tracks, which the outline is short of. Its met2 keeps 95% there, and the bands above,
@@ -236,8 +238,9 @@ set repair_rounds 3
 # Sign-off's extraction read the 11.0 ns grade's slowest slew 9% above the flow's, 0.776 ns
 # against 0.71 ns on a 0.18 pF wire to a push buffer's address pin. The grade's repair stage
 # therefore holds slews to 90% of the constraints' 0.75 ns, and so does the low-power
-# layout's, whose nets lose buffers. The base keeps their limit.
-set repair_max_slew [dict get {base {} grade91 0.675 lp 0.675 compact {}} $layout_name]
+# layout's, whose nets lose buffers. The compact derivative's first sign-off read two
+# repair buffer inputs at 0.760 and 0.757 ns, so it does the same. The base keeps their limit.
+set repair_max_slew [dict get {base {} grade91 0.675 lp 0.675 compact 0.675} $layout_name]
 set repair_setup_margin 0.0
 set repair_hold_margin 0.02
 
