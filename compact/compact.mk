@@ -64,11 +64,14 @@ compact_repair_planted: compact_layout
 	$(COMPACT_MAKE) repair_planted
 
 # The derivative's abstract keeps the base's pins on their edges and in their order, in an
-# outline of its own.
+# outline of its own. Its check times the views in sign-off's timer. In this layout two
+# registers of clk_half lie about 10 ps either side of that clock's mean arrival at the slow
+# corner, and the standalone timer's mean is 0.2 ps off sign-off's, so it picks the other one
+# as the port delays' reference and every clk_half port moves by their 20 ps.
 COMPACT_SAME_PINS := $(HANDOFF_DIR)/cbus.lef
 
 compact_handoff: compact_layout $(COMPACT_SAME_PINS)
-	$(COMPACT_MAKE) handoff HANDOFF_SAME_PINS=$(COMPACT_SAME_PINS)
+	$(COMPACT_MAKE) handoff HANDOFF_SAME_PINS=$(COMPACT_SAME_PINS) TIMER=openroad
 
 compact_handoff_bad: compact_layout $(COMPACT_SAME_PINS)
 	$(COMPACT_MAKE) handoff_same_pins_bad HANDOFF_SAME_PINS=$(COMPACT_SAME_PINS) HANDOFF_BAD_DIR=$(COMPACT_DIR)/handoff_bad

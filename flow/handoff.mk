@@ -99,7 +99,8 @@ check_handoff = $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD) )python3 scripts/
 # of its mode, and the models time two coprocessor ports of each divided clock as the chip would.
 TIMER ?= sta
 HANDOFF_JOBS ?= 4
-HANDOFF_TIMING = --timer $(TIMER) --jobs $(HANDOFF_JOBS) \
+TIMER_LEFS = $(if $(filter openroad,$(TIMER)),$(PNR_LEFS:%=--timer-lef %) --timer-model-lef $(HANDOFF_DIR)/cbus.lef)
+HANDOFF_TIMING = --timer $(TIMER) $(TIMER_LEFS) --jobs $(HANDOFF_JOBS) \
   $(foreach mode,$(HANDOFF_MODES),--flow-sdc $(mode) constraints/cbus_$(mode).sdc) \
   --liberty slow $(LIB_SLOW) $(KIT_SRAM_LIBS) --liberty fast $(LIB_FAST) $(KIT_SRAM_LIBS)
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),--sdc $(mode) $(corner) $(HANDOFF_DIR)/cbus_$(mode)_$(corner).sdc))

@@ -651,10 +651,18 @@ def slack_session(work, name, libraries, netlist, top, spef, sdc, tree, traced):
     return {"name": name, "script": lines, "output": output}
 
 
+# A timer that keeps a layout database reads the technology and cell views first, and the
+# block's own abstract where a session instantiates its timing model.
+TIMER_LEFS = []
+TIMER_MODEL_LEFS = []
+
+
 def run_session(timer, work, session):
     script = os.path.join(work, session["name"] + ".tcl")
     log = os.path.join(work, session["name"] + ".log")
-    body = "\n".join("  " + line for line in session["script"])
+    lefs = TIMER_LEFS + (TIMER_MODEL_LEFS if session["name"].startswith("model_") else [])
+    lines = [f"read_lef {{{lef}}}" for lef in lefs] + session["script"]
+    body = "\n".join("  " + line for line in lines)
     with open(script, "w") as file:
         file.write(f"if {{[catch {{\n{body}\n}} error]}} {{\n  puts \"session error: $error\"\n  exit 1\n}}\n")
     with open(log, "w") as file:
@@ -975,6 +983,9 @@ def main():
     parser.add_argument("--divided", action="append", default=[], help="pin pattern of a divided clock domain")
     parser.add_argument("--model-port", action="append", default=[], help="divided-clock port timed against the models")
     parser.add_argument("--timer", default="sta")
+    parser.add_argument("--timer-lef", action="append", default=[], help="a LEF that the timer reads first")
+    parser.add_argument("--timer-model-lef", action="append", default=[],
+                        help="a LEF that the timer reads first for the sessions of the timing models")
     parser.add_argument("--work", default="handoff_check", help="folder for the timer sessions")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--tolerance", type=float, default=0.003, help="ns between flow and hand-off port slacks")
@@ -990,10 +1001,13 @@ def main():
                         help="period of the first --clock that every functional hand-off SDC must state")
     parser.add_argument("views", nargs="*", help="further views that must exist: GDS, reports")
     args = parser.parse_args()
+    TIMER_LEFS.extend(args.timer_lef)
+    TIMER_MODEL_LEFS.extend(args.timer_model_lef)
 
     problems = []
     sdc_paths = [path for _, _, path in args.sdc]
-    named = [args.lef, args.slow_lib, args.fast_lib, args.netlist] + sdc_paths + [path for _, path in args.spef] + args.views
+    named = [args.lef, args.slow_lib, args.fast_lib, args.netlist] + sdc_paths + [path for _, path in args.spef] + \
+        args.timer_lef + args.timer_model_lef + args.views
     if args.same_abstract:
         named.append(args.same_abstract)
     if args.same_pins:
