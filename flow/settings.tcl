@@ -44,7 +44,9 @@ set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 # row A the pair gaps, whose side pins overflowed, take 14 um of the middle column, which was
 # 41% used there. The pair gaps of both rows then carried 45 to 62 nets over 44 to 67 tracks
 # and overflowed most at row A's east gap, so they widen (A west, A east, B west, B east:
-# 20.7, 27.6, 20.7 and 20.7 um), from row A's middle column and row B's west margin.
+# 27.6, 27.6, 27.6 and 20.7 um), from row A's middle column and row B's west margin. With
+# west gaps of 20.7 um the detailed router took 2-pin nets across them on detours of 1,600 to
+# 1,800 um for 440 um, whose slews broke 0.675 ns.
 set compact [expr {$layout_name eq "compact"}]
 set core_utilization [expr {$compact ? 0.574 : 0.46}]
 set frozen_die [expr {$compact ? {2552.000 1595.000} : {2853.480 1783.425}}]
@@ -53,10 +55,10 @@ set core_margin 10
 set tap_area_ratio 0.0168
 set south_band 60
 set row_channel 100
-set west_margin [expr {$compact ? {A 50 B 43} : 140}]
+set west_margin [expr {$compact ? {A 50 B 36} : 140}]
 set east_margin [expr {$compact ? {A 27 B 13} : 140}]
 set column_min [expr {$compact ? 60 : 120}]
-set pair_gap [expr {$compact ? {A {20.7 27.6} B {20.7 20.7}} : 40}]
+set pair_gap [expr {$compact ? {A {27.6 27.6} B {27.6 20.7}} : 40}]
 set blocked_gap_max [expr {$compact ? 28 : 0}]
 set pull_orient MX
 set push_orient R0
@@ -115,11 +117,11 @@ set routed_padded_cells [concat {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_
   [expr {$compact ? {sky130_fd_sc_hd__and2_0} : {}}]]
 set tie_padding 1
 # Cells stay out of the compact derivative's vertical channels, so no pin access needs their
-# met2 tracks, which the outline is short of. Its met2 keeps 95% there, and the bands above,
-# between and below the macro rows take a further 32% off, about the base's 35% in all, since a
+# met2 and met4 tracks, which the outline is short of. Its channels keep every track, and the
+# bands above, between and below the macro rows take the base's 35% and 10% off, since a
 # band's adjustment multiplies the layer's.
-set congestion_adjustment [expr {$compact ? {met1 0.45 met2 0.05 met3 0.1 met4 0.1} : {met1 0.45 met2 0.35 met3 0.1 met4 0.1}}]
-set band_adjustment [expr {$compact ? {met2 0.32} : {}}]
+set congestion_adjustment [expr {$compact ? {met1 0.45 met2 0.0 met3 0.1 met4 0.0} : {met1 0.45 met2 0.35 met3 0.1 met4 0.1}}]
+set band_adjustment [expr {$compact ? {met2 0.35 met4 0.1} : {}}]
 
 # spare cells
 # Each group shares one tie cell, whose low output ties every spare input. The register groups
