@@ -428,7 +428,8 @@ proc report_placement {stage {note ""}} {
 
 # routing adjustments
 # The layers' adjustments hold everywhere, and band_adjustment takes a further share off in the
-# bands that hold the cells, above, between and below the macro rows.
+# bands that hold the cells, above, between and below the macro rows. A band starts band_mouth
+# away from a macro row, where the channels' wires still run side by side before they turn.
 proc set_routing_adjustments {} {
   foreach {layer adjustment} $::congestion_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -448,15 +449,16 @@ proc set_routing_adjustments {} {
     lappend rows [list [expr {[$box yMin] / double($dbu) - $::macro_halo}] [expr {[$box yMax] / double($dbu) + $::macro_halo}]]
   }
   set bands {}
-  set bottom [expr {[$die yMin] / double($dbu)}]
+  set die_bottom [expr {[$die yMin] / double($dbu)}]
+  set bottom $die_bottom
   foreach row [lsort -real -index 0 $rows] {
     lassign $row low high
     if {$low > $bottom} {
-      lappend bands [list $bottom $low]
+      lappend bands [list [expr {$bottom == $die_bottom ? $bottom : $bottom + $::band_mouth}] [expr {$low - $::band_mouth}]]
     }
     set bottom [expr {max($bottom, $high)}]
   }
-  lappend bands [list $bottom [expr {[$die yMax] / double($dbu)}]]
+  lappend bands [list [expr {$bottom + $::band_mouth}] [expr {[$die yMax] / double($dbu)}]]
   set x0 [expr {[$die xMin] / double($dbu)}]
   set x1 [expr {[$die xMax] / double($dbu)}]
   foreach band $bands {

@@ -122,6 +122,9 @@ set tie_padding 1
 # band's adjustment multiplies the layer's.
 set congestion_adjustment [expr {$compact ? {met1 0.45 met2 0.0 met3 0.1 met4 0.0} : {met1 0.45 met2 0.35 met3 0.1 met4 0.1}}]
 set band_adjustment [expr {$compact ? {met2 0.35 met4 0.1} : {}}]
+# The sixth arrangement's global route overflowed where the channels' wires enter the bands,
+# so a band's adjustment starts three routing cells from the macro row.
+set band_mouth [expr {$compact ? 20.7 : 0}]
 
 # spare cells
 # Each group shares one tie cell, whose low output ties every spare input. The register groups
