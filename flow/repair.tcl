@@ -42,7 +42,7 @@ if {[llength $misses] == 0} {
 for {set round 1} {$round <= $repair_rounds && [llength $misses]} {incr round} {
   set before [net_pins]
   global_route -start_incremental
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  repair_design -slew_margin $repair_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin $repair_setup_margin
   repair_timing -hold -hold_margin $repair_hold_margin
   set_placement_padding -masters $routed_padded_cells -left $tie_padding -right $tie_padding
