@@ -125,6 +125,11 @@ set band_adjustment [expr {$compact ? {met2 0.35 met4 0.1} : {}}]
 # The sixth arrangement's global route overflowed where the channels' wires enter the bands,
 # so a band's adjustment starts three routing cells from the macro row.
 set band_mouth [expr {$compact ? 20.7 : 0}]
+# The seventh arrangement's global route filled row B's pair gaps past their tracks while its
+# middle column had 127 to spare, and the detailed router took 2-pin nets across the east gap
+# on detours of 1,640 and 1,714 um for 470 um. The gaps hold the macros' side pins, so global
+# routing keeps a third of their tracks back and sends the through wires to the middle column.
+set gap_adjustment [expr {$compact ? {met2 0.33 met4 0.33} : {}}]
 
 # spare cells
 # Each group shares one tie cell, whose low output ties every spare input. The register groups
