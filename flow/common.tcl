@@ -434,7 +434,7 @@ proc set_routing_adjustments {} {
   foreach {layer adjustment} $::congestion_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  if {[llength $::band_adjustment] == 0 && [llength $::gap_adjustment] == 0} {
+  if {[llength $::band_adjustment] == 0} {
     return
   }
   set block [ord::get_db_block]
@@ -467,34 +467,6 @@ proc set_routing_adjustments {} {
       set_global_routing_region_adjustment [list $x0 $low $x1 $high] -layer $layer -adjustment $adjustment
     }
     puts [format "routing band %.1f to %.1f um: %s" $low $high $::band_adjustment]
-  }
-
-  # pair gaps, between two macros of a row that face each other across less than blocked_gap_max
-  if {[llength $::gap_adjustment] == 0} {
-    return
-  }
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach left $boxes {
-    foreach right $boxes {
-      lassign $left lx0 ly0 lx1 ly1
-      lassign $right rx0 ry0 rx1 ry1
-      set gap [expr {($rx0 - $lx1) / double($dbu)}]
-      if {$gap <= 0 || $gap >= $::blocked_gap_max || $ry0 >= $ly1 || $ly0 >= $ry1} {
-        continue
-      }
-      set region [list [expr {$lx1 / double($dbu)}] [expr {max($ly0, $ry0) / double($dbu)}] \
-        [expr {$rx0 / double($dbu)}] [expr {min($ly1, $ry1) / double($dbu)}]]
-      foreach {layer adjustment} $::gap_adjustment {
-        set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
-      }
-      puts [format "routing gap %.1f to %.1f um, %.1f to %.1f um: %s" {*}$region $::gap_adjustment]
-    }
   }
 }
 

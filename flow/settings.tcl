@@ -44,9 +44,10 @@ set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 # row A the pair gaps, whose side pins overflowed, take 14 um of the middle column, which was
 # 41% used there. The pair gaps of both rows then carried 45 to 62 nets over 44 to 67 tracks
 # and overflowed most at row A's east gap, so they widen (A west, A east, B west, B east:
-# 27.6, 27.6, 27.6 and 20.7 um), from row A's middle column and row B's west margin. With
-# west gaps of 20.7 um the detailed router took 2-pin nets across them on detours of 1,600 to
-# 1,800 um for 440 um, whose slews broke 0.675 ns.
+# 27.6, 27.6, 34.5 and 27.6 um), from row A's middle column and row B's west margin and
+# middle column. With gaps of 20.7 um that global route filled past their tracks the detailed
+# router took 2-pin nets across them on detours of 1,600 to 1,800 um for 440 to 470 um, whose
+# slews broke 0.675 ns, while row B's middle column was 61% used.
 set compact [expr {$layout_name eq "compact"}]
 set core_utilization [expr {$compact ? 0.574 : 0.46}]
 set frozen_die [expr {$compact ? {2552.000 1595.000} : {2853.480 1783.425}}]
@@ -58,8 +59,8 @@ set row_channel 100
 set west_margin [expr {$compact ? {A 50 B 36} : 140}]
 set east_margin [expr {$compact ? {A 27 B 13} : 140}]
 set column_min [expr {$compact ? 60 : 120}]
-set pair_gap [expr {$compact ? {A {27.6 27.6} B {27.6 20.7}} : 40}]
-set blocked_gap_max [expr {$compact ? 28 : 0}]
+set pair_gap [expr {$compact ? {A {27.6 27.6} B {34.5 27.6}} : 40}]
+set blocked_gap_max [expr {$compact ? 35 : 0}]
 set pull_orient MX
 set push_orient R0
 set align_macro_tops $compact
@@ -125,11 +126,6 @@ set band_adjustment [expr {$compact ? {met2 0.35 met4 0.1} : {}}]
 # The sixth arrangement's global route overflowed where the channels' wires enter the bands,
 # so a band's adjustment starts three routing cells from the macro row.
 set band_mouth [expr {$compact ? 20.7 : 0}]
-# The seventh arrangement's global route filled row B's pair gaps past their tracks while its
-# middle column had 127 to spare, and the detailed router took 2-pin nets across the east gap
-# on detours of 1,640 and 1,714 um for 470 um. The gaps hold the macros' side pins, so global
-# routing keeps a third of their tracks back and sends the through wires to the middle column.
-set gap_adjustment [expr {$compact ? {met2 0.33 met4 0.33} : {}}]
 
 # spare cells
 # Each group shares one tie cell, whose low output ties every spare input. The register groups
