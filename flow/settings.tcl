@@ -91,7 +91,7 @@ set scan_map {
 # taps
 # The compact derivative's pair gaps hold wires only, so the row pieces in them go.
 set tap_distance 14
-set row_min_width [expr {$compact ? 18 : 0}]
+set row_min_width [expr {$compact ? 25 : 0}]
 
 # power grid
 set power_net VPWR
