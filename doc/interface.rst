@@ -205,6 +205,54 @@ software has no need to know, and the chip identifies the part by its own
 means outside this block.
 
 
+Compact derivative
+------------------
+
+The chip can also order the block as the compact derivative, which has the
+function of release 1.1 at the base grade's clocks in a die of 2,552.0 x
+1,595.0 um (4,070,440 um2) instead of 2,853.48 x 1,783.425 um. Its ports,
+port timing, clocks, resets, registers, scan chains and function are those of
+the base grade, and REV reads 0x0000_0001. Every pin is on the edge of the
+base grade's pin, on the same layer and in the same order along that edge.
+The positions follow the smaller outline.
+
+=====  ===========================================  =====  =========  =========
+Edge   Bus or pin group                             Pins   From (um)  To (um)
+=====  ===========================================  =====  =========  =========
+north  ``cmd_valid``                                8      31.51      2234.45
+north  ``cmd_ready``                                8      34.27      2237.21
+north  ``cmd_data``                                 512    37.03      2422.13
+north  ``pull_data_valid``                          8      222.41     2425.35
+north  ``pull_data_ready``                          8      225.17     2428.11
+north  ``pull_data``                                256    227.93     2520.57
+north  push bus 0 and ``push_ready[7:0]``           56     1156.67    1249.59
+north  pull request (``pull_req_*``)                30     1251.43    1300.65
+north  push bus 1 and ``push_ready[15:8]``          56     1302.03    1394.95
+south  dram ports                                   123    31.05      334.19
+south  qdr0 ports                                   123    339.25     1248.67
+south  ``phase_half``                               1      1281.79    1281.79
+south  ``phase_qtr``                                1      1291.91    1291.91
+south  qdr1 ports                                   123    1325.03    2234.45
+south  hash ports                                   123    2239.51    2521.03
+west   ``clk_core``                                 1      15.30      15.30
+west   ``rst_core_n``                               1      24.82      24.82
+west   ``test_mode``                                1      35.02      35.02
+west   ``scan_en``                                  1      45.22      45.22
+west   ``scan_in[i]`` and ``scan_out[i]`` in pairs  32     492.66     589.90
+west   ``clk_ring``                                 1      1031.22    1031.22
+west   ``rst_ring_n``                               1      1036.66    1036.66
+west   ``ring_in_valid``, ``ring_in_data``          9      1041.42    1081.54
+west   ``ring_out_valid``, ``ring_out_data``        9      1086.30    1126.42
+=====  ===========================================  =====  =========  =========
+
+An engine's 100 pins take the e-th eighth of the north edge (319.0 um) at a
+pitch of 2.76 to 3.22 um, and 1.84 to 2.30 um for engines 3 and 4 beside the
+middle group, whose pitch is 1.38 to 1.84 um. The qdr0 and qdr1 pins have a
+pitch of 7.36 to 7.82 um, and the dram and hash pins 2.30 to 2.76 um. The scan
+pins lie along the channel between the two macro rows at a pitch of 2.72 to
+3.40 um, where the base grade spreads them along the rows.
+
+
 Engine command port
 -------------------
 

@@ -1738,6 +1738,41 @@ moved towards them along the south edge in the same order; and the push
 buffers at the outer edges (R0 and its mirror MY), which puts the two pull
 buffers' port 0 faces and the shared pull bus beside the middle column.
 
+Arrangement of the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first arrangement overflowed in global routing beside row B, where the
+row A signals crowd the middle column and the pair gaps while the east margin
+stays almost empty, and in the pair gaps of row A beside their side pins. Eight
+more layouts followed, each changing what the one before had overflowed or
+broken (run record of the compact derivative), and the layout takes the ninth.
+Each row has columns of its own, the push buffers stand with their top edges
+level with the pull buffers', and the pair gaps hold no rows.
+
+================  ==============  ==============
+Channel           Row A           Row B
+================  ==============  ==============
+west margin       52.0 um         38.2 um
+west pair gap     27.6 um         34.5 um
+middle column     68.5 um         89.2 um
+east pair gap     27.6 um         27.6 um
+east margin       30.4 um         16.6 um
+================  ==============  ==============
+
+Row B's pull buffers stand 13.8 um further out than row A's, and its push
+buffers 6.9 um further west and 13.8 um further east. The pull buffers keep
+MX and the push buffers R0, as in the base. Global routing gets every met2
+and met4 track of the channels, which hold no cells, and takes the base's 35%
+and 10% off those layers in the bands that hold the cells, starting 20.7 um
+from each macro row, where the channels' wires still run side by side. The
+global route still leaves 222 routing cell edges short of tracks, and
+detailed routing ends with no violation. The pair gaps carry 73 to 95% of
+their tracks at the rows' middle lines, and two nets that crossed a gap of
+20.7 um on detours four times their span broke the slew guard of post-route
+repair in an earlier layout, so the gaps are the first place to look after a
+change.
+The utilization at global placement is 57.38%.
+
 Height
 ~~~~~~
 
@@ -1779,7 +1814,10 @@ core. The clock lines keep their rule (a line per row of taps from the
 southwest corner up the west margin and east along the row), with the line
 30 um inside the core edge instead of 70 um, inside the narrower margin. The
 spare cells keep their groups and units. The grid groups follow the grid
-rule on the new outline, and their count is reported by the placement.
+rule on the new outline, and their count is reported by the placement. On the
+layout the rule gives three grid groups along the channel between the rows,
+where the base has five, so the derivative has 16 groups with 315 gates and
+their 16 tie cells.
 
 Estimates
 ---------
