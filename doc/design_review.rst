@@ -9,8 +9,9 @@ to R19, and the review of the clock distribution as built added R14 to R16.
 R20 to R24 are the hazards that the checks of ECO 1 found while it was made.
 R25 to R31 were found while speed grade 91 was built, and their figures come
 from layouts of the grade made from the work tree before its release. R32 to
-R38 were found while the low-power layout was built (``runs/lp.rst``), and R39
-to R44 while its register banks were gated (``runs/lp_banks.rst``).
+R38 were found while the low-power layout was built (``runs/lp.rst``), R39
+to R44 while its register banks were gated (``runs/lp_banks.rst``), and R45 to R51
+while the compact derivative was laid out (``runs/compact.rst``).
 The last column names the testbench run, by the name that sign-off gives it
 from its arguments (``test=NAME``), or the flow result that covers each
 finding.
@@ -529,6 +530,80 @@ finding.
      - None needed. The enables are timed into the latches in every mode
        and corner.
      - sign-off ``slack`` of ``cbus_lp``
+   * - R45
+     - high
+     - In the compact slot the channels beside the macro rows offer 655
+       tracks across each row against the base's 1,612, and the first global
+       route of the plan's arrangement left 1,096 routing cell edges short of
+       tracks, 955 tracks of vertical overflow in the channels beside row B.
+     - Nine layouts, each from the overflow of the one before: columns of
+       their own for each row, push buffers level with the pull buffers,
+       pair gaps of 27.6 to 34.5 um without rows, every channel track given
+       to global routing. The ninth leaves 222 edges short after global
+       routing and routes with no violation.
+     - ``make compact_channels``, sign-off ``routing`` and ``drc`` of
+       ``cbus_compact``
+   * - R46
+     - high
+     - Where global route fills a pair gap past its tracks, the detailed
+       router takes 2-pin nets across the gap on detours of four times their
+       span (1,582 to 1,778 um for 440 to 470 um), and their slews break the
+       repair guard. Post-route repair cannot shorten a routed net, and each
+       buffer that it adds is routed round again.
+     - Wider pair gaps in both rows. The derivative's repair mends only the
+       nets over its guard, since with the route stages' 20% margin it took
+       177 nets and routed 375 again.
+     - flow ``11_repair`` of the compact layouts, sign-off ``electrical`` of
+       ``cbus_compact``
+   * - R47
+     - medium
+     - A region's routing adjustment multiplies the layer's. With met2 at 10%
+       and a 28% region over the die, global routing derated met2 by 41.8%,
+       against 14.2% with the layer alone, so a band meant to restore the
+       base's derate took more.
+     - The derivative's channels keep every track, and its bands take the
+       base's 35% and 10% off met2 and met4 by themselves.
+     - a global route of the base's clock tree database with each setting,
+       run once by hand; its figures are in the run record
+   * - R48
+     - medium
+     - In the compact layout and2_0 abutted clkbuf_1 hold buffers and broke
+       npc.2 three times, a pair that the base's padding (conb_1 from
+       placement on, o21ai_0 after the clock tree) does not cover.
+     - and2_0 is padded in the derivative's legalizations after the clock
+       tree.
+     - sign-off ``drc`` of ``cbus_compact``
+   * - R49
+     - medium
+     - The hand-off SDC refers each clock's port delays to the register
+       nearest the clock's mean arrival. In the compact layout two
+       ``clk_half`` registers lie about 10 ps either side of that mean at the
+       slow corner, the standalone timer's mean is 0.2 ps off sign-off's, and
+       it picks the other register, so every ``clk_half`` port slack differs
+       by up to 25 ps between the flow's constraints and the hand-off file.
+     - The derivative's hand-off check times in sign-off's timer, where the
+       two agree exactly. An integrator whose timer splits the tie the other
+       way sees the same 25 ps between the two files.
+     - ``make compact_handoff``
+   * - R50
+     - low
+     - The spare grid rule gives the compact outline three grid groups where
+       the base has five, so the derivative has 16 spare groups with 315
+       gates against 351.
+     - None. The register and anchored groups are those of the base, and the
+       grid groups lie along the channel between the rows as in the base.
+     - placement report of the spares of the compact layout
+   * - R51
+     - medium
+     - The reset synchronizer sits at the clock root in the southwest corner,
+       and in the compact outline its recovery paths to the pull engine are
+       the worst setup paths of the first layouts (+0.132 ns in the flow at
+       the slow corner in the fifth arrangement).
+     - None in the design. In the ninth arrangement the flow's worst setup
+       path at the slow corner runs from an engine port
+       (``pull_req_ready[4]``, +1.215 ns), and the reset paths keep
+       +2.732 ns.
+     - sign-off ``slack`` of ``cbus_compact``
 
 Three points were left to the design, with no fault found in the plan. A
 core-side counter that samples a half-rate credit must count it once, not once

@@ -584,6 +584,44 @@ In release 1.3 the 10.7 ps was ``hash_push_valid`` setup at the slow corner, whe
 was the more pessimistic, over the check's tolerance of 10 ps. In release 1.4 that port
 agrees within 0.3 ps and the check passes (review row R42).
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative fits a chip floorplan slot of at most 4,071,000 um2. Its die is
+2,552.0 x 1,595.0 um, its core 2,531.84 x 1,572.16 um with the base's 10 um margin, and its
+pins lie on the base grade's edges, on the same layers and in the same order along each edge,
+at the positions of the Interface's section Compact derivative. Its ports, port budgets,
+clocks, resets, scan chains and registers are the base grade's, with the function of
+release 1.1. The chip's power straps land on met5 as for the base.
+
+``make compact_handoff`` writes the derivative's views to ``build/compact/handoff`` from its
+final layout (``build/compact/pnr/cbus_final.*``) and checks them as the other layouts' are.
+Its abstract is held to the base's pins, each on its edge and in its order, in its own
+outline (``--same-pins``), and ``make compact_handoff_bad`` shows that check refusing a copy
+with two neighbouring north pins swapped and one with a south pin moved to the west edge.
+The check times the views in sign-off's timer, because in this layout the register nearest
+the mean arrival of ``clk_half`` at the slow corner is a tie between two registers about
+20 ps apart, which the standalone timer splits the other way (review row R49). A chip
+timer that reads the hand-off SDC uses the register that the file names and sees sign-off's
+port slacks.
+
+The figures below are from the work-tree run of the derivative's layout at ``f3d07fc``
+(``runs/compact.rst``).
+
+==================================================  ===========================
+Figure                                              Compact derivative
+==================================================  ===========================
+``clk_core``, ``clk_half``, ``clk_qtr``             12.0, 24.0, 48.0 ns
+port slacks, flow SDC against hand-off SDC          equal (in sign-off's timer)
+model against the block, four ports                 within 11.1 ps (one arc over
+                                                    the 10 ps of the check)
+pins as the base's abstract, edge and order         1,494, the same
+==================================================  ===========================
+
+The model's setup arc of ``qdr0_cmd_valid`` at the slow corner is 11.1 ps more pessimistic
+than the block, on a path through a hold buffer into the port buffer, so the chip's timing of
+that output with the model errs on the safe side.
+
 Estimates
 ---------
 

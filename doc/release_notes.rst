@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative, release 1.1's function laid out at 12.0 ns in the
+slot of the next chip floorplan, a 1.6:1 die of at most 4,071,000 um2 (80% of the base's),
+with every interface on the base's edges and in its order. The base, ECO 1, grade 91 and the
+low-power layout are those of release 1.4, their settings and layouts are unchanged, and their
+rows of ``runs/signoff.csv`` stay as they were. The derivative is signed off with
+``signoff/cbus_compact.toml``. The clean-checkout release run of all five configurations has
+not been made yet, and the README names the commit and runs that its figures come from.
+
+Changes
+~~~~~~~
+
+* ``signoff/cbus_compact.limits.toml`` holds the base's limits with the die goal of the slot,
+  and ``signoff/cbus_compact.toml`` includes it with the common settings.
+* ``compact/compact.mk`` lays out ECO 1's synthesis with the base's stages in
+  ``build/compact/``, and ``flow/settings.tcl`` keys the derivative's settings by the layout
+  name ``compact``: the slot, columns of their own for each macro row, push buffers level with
+  the pull buffers, pair gaps without rows, scan pins between the rows, the clock line 30 um
+  inside the core, the routing adjustments of its channels and bands, and the post-route
+  repair's slew guard and margin (the specification's Compact outline section).
+* The floorplan check reads each layout's settings through Tcl and holds the layout to its own
+  figures. ``scripts/channel_budget.py`` counts each channel's tracks and the nets that global
+  route sends across it, and ``make compact_channels`` runs it.
+* The hand-off check can hold an abstract to a reference's pin edges and order in another
+  outline (``--same-pins``), and can time in a timer that keeps a layout database
+  (``TIMER=openroad``).
+* ``make signoff`` signs the derivative off after the low-power layout, and ``make ci`` places
+  it and checks its floorplan.
+
+New targets
+~~~~~~~~~~~
+
+============================ ===============================================================
+Target                       Action
+============================ ===============================================================
+``compact_place``            the derivative through global placement, and its floorplan check
+``compact_channels``         the first global route of the derivative's clock tree database,
+                             and its channel budget
+``compact_layout``           the derivative's layout, GDS and pictures
+``compact_checks``           the own checks on its layout and netlist, with their bad inputs
+``compact_signoff``          its sign-off and own checks
+``compact_handoff``          its hand-off views and their check
+``compact_handoff_bad``      the pin check on two bad copies of its abstract
+``compact_repair_planted``   post-route repair on a planted fault in its routed database
+``compact_ci``               its placement and floorplan check with the bad input
+============================ ===============================================================
+
+Known limits
+~~~~~~~~~~~~
+
+Those of release 1.4 stand. In addition:
+
+* Global routing of the derivative leaves 222 routing cell edges short of tracks, which
+  detailed routing resolves. The channels beside row B carry 71% of their tracks.
+* The derivative's timing model of ``qdr0_cmd_valid`` is 11.1 ps more pessimistic than the
+  block at the slow corner, over the hand-off check's 10 ps.
+* The derivative's hand-off check times in sign-off's timer, since the standalone timer picks
+  another reference register for ``clk_half`` (review row R49).
+* The derivative has 16 spare groups with 315 gates.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout of the release 1.5 commit::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--record
+    make eco1_handoff grade91_handoff grade91_handoff_bad lp_handoff lp_handoff_bad THREADS=8
+    make compact_handoff compact_handoff_bad THREADS=8
+    make repair_planted grade91_repair_planted lp_repair_planted compact_repair_planted THREADS=8
+
+Sign-off's lock check wants every locked limits file, and since release 1.5 that includes
+``signoff/cbus_compact.limits.toml``, which the checkouts of releases 1.0 to 1.4 lack. To
+rebuild one of them, copy that file from release 1.5 into the old checkout's ``signoff/``
+first. No configuration of those releases includes it, so it changes none of their results.
+
 Release 1.4
 -----------
 
