@@ -33,6 +33,16 @@ lp_banks        e10d2cb routed, power    +0.599     0         +0.101 not recorde
 lp_pads_behind  1912698 partial sign-off +0.449     0         +0.102 not recorded      \-    not recorded    not recorded
 lp_pads_driven  e0e983f full sign-off    +0.757     0         +0.099 not recorded      0     37,562          469,027
 lp_no_dead      eaffd7c partial sign-off +0.497     0         +0.094 not recorded      \-    not recorded    not recorded
+compact_first   a76858f global route     +0.269     0         +0.412 949 short         \-    not recorded    not recorded
+compact_second  5d32b0e clock tree       \-         \-        \-     1,002 short       \-    not recorded    not recorded
+compact_third   663f118 global route     +0.863     0         +0.448 1,053 short       \-    not recorded    not recorded
+compact_fourth  25109be global route     +0.364     0         +0.351 666 short         \-    not recorded    not recorded
+compact_fifth   bbe5bd9 full sign-off    +0.194     0         +0.097 516 short         3     not recorded    466,000
+compact_guard   0138242 post-route rep.  0.000      0         +0.356 516 short         \-    not recorded    not recorded
+compact_sixth   585092a global route     +0.977     0         +0.385 646 short         \-    not recorded    not recorded
+compact_seventh 713b486 post-route rep.  +0.739     0         +0.230 843 short         \-    not recorded    not recorded
+compact_eighth  1d888fa global route     -1.064     \-        +0.369 61 short          \-    not recorded    not recorded
+compact_ninth   f3d07fc full sign-off    +1.423     0         +0.100 222 short         0     37,733          456,178
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
 The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
@@ -76,6 +86,13 @@ lp_no_dead takes the dead branches out of the gated blocks (77.28 mW, 100% of br
 takes sign-off's figures from a run of 22 checks without bench, mutants, gate-level
 simulation, DRC and LVS, which the release run made.
 
+The compact rows are the compact derivative at 12.0 ns (``compact.rst``). Their overflow is
+the count of routing cell edges whose wires outnumber their tracks at the end of the route
+stage, or of the first global route for compact_second, which was judged there alone. Rows
+that stop at global route or post-route repair take the flow's figures of the stage that
+stopped. compact_fifth and compact_ninth take sign-off's figures, compact_fifth failing on
+three DRC markers and two slews, compact_ninth passing.
+
 Records:
 
 * ``synth_first.rst``: the first full-size synthesis at CQ_DEPTH 16, the trial placement, the
@@ -104,6 +121,8 @@ Records:
   the mixed-traffic estimate of the macros.
 * ``lp_banks.rst``: the register bank gates of the low-power layout, the reset flop table with
   load activity, the pull bus copies, the clock pads behind the gates, and power by class.
+* ``compact.rst``: the compact derivative's floor plan against nine layouts judged at global
+  route, its channels, its sign-off beside the base and ECO 1, and power by class.
 * ``mutants.rst``: the survivor of sign-off's default mutant draw and the test that now
   catches it.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote on the detour_split
