@@ -245,8 +245,13 @@ What failed or was not checked
   is 11.1 ps more pessimistic in the model than in the block (12.2476 against 12.2587 ns),
   over the check's 10 ps. Its path runs from the port register through a clkdlybuf4s50_1
   hold buffer (0.88 ns) into the port buffer, a chain of weak stages like the one of review
-  row R42, and the cause inside the model writer was not isolated. Every other model arc
-  agrees within 6.7 ps, and the hand-off SDC files agree with the flow's constraints exactly.
+  row R42. The model's table of that arc has four loads (1.8, 18.3, 201.8 and 669.9 fF) and
+  four clock slews (0, 0.224, 0.630 and 0.745 ns), and the check's 15 fF falls between the
+  first two loads. Timing the block at each load by hand, without derates, gave slacks of
+  12.4104, 12.3538 and 12.3352 ns at 1.8, 15 and 18.3 fF, so linear interpolation over the
+  loads alone is 3.6 ps pessimistic. The rest was not traced, and the clock slew's
+  interpolation is the likely share. Every other model arc agrees within 6.7 ps, and the
+  hand-off SDC files agree with the flow's constraints exactly.
 * The hand-off check of the derivative times in sign-off's timer. In the standalone timer
   its ``clk_half`` and ``clk_qtr`` ports differ by up to 25 ps between the two files, because
   the two timers pick different reference registers for a clock whose mean arrival falls
