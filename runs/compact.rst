@@ -95,9 +95,11 @@ over 88 in row B's west gap, while row B's middle column carried 202 over 329. H
 a third of the gaps' tracks in global routing (the eighth) removed every edge short of tracks
 at the first route, but the route stage's repair rounds then swung between -1.15 and +0.37 ns
 of setup with 25 to 93 slew misses, and it was dropped. The ninth widened row B's gaps to
-34.5 and 27.6 um from its middle column. Its route stage passed with +1.157 ns of setup, the
-detailed router left no violation, and post-route repair found nothing over its guard. This
-is the layout of the derivative.
+34.5 and 27.6 um from its middle column. Its placed timing at the slow corner was -0.384 ns
+after detailed placement, within the placement gate of -0.60 ns (5% of 12.0 ns), its route
+stage passed with +1.157 ns of setup, the detailed router left no violation, and post-route
+repair found nothing over its guard. This is the layout of the derivative. The placed
+timing of the others lay between -0.229 and -0.590 ns, within the gate as well.
 
 Sign-off
 --------
