@@ -11,7 +11,7 @@ R25 to R31 were found while speed grade 91 was built, and their figures come
 from layouts of the grade made from the work tree before its release. R32 to
 R38 were found while the low-power layout was built (``runs/lp.rst``), R39
 to R44 while its register banks were gated (``runs/lp_banks.rst``), and R45 to R51
-while the compact derivative was laid out (``runs/compact.rst``).
+while the compact derivative was laid out (run record of the compact derivative).
 The last column names the testbench run, by the name that sign-off gives it
 from its arguments (``test=NAME``), or the flow result that covers each
 finding.

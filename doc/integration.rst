@@ -605,8 +605,8 @@ the mean arrival of ``clk_half`` at the slow corner is a tie between two registe
 timer that reads the hand-off SDC uses the register that the file names and sees sign-off's
 port slacks.
 
-The figures below are from the work-tree run of the derivative's layout at ``f3d07fc``
-(``runs/compact.rst``).
+The figures below are from the work-tree run of the derivative's layout at ``f3d07fc`` (run
+record of the compact derivative).
 
 ==================================================  ===========================
 Figure                                              Compact derivative

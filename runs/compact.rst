@@ -160,7 +160,7 @@ Figures beside the base
 Sign-off ran on the layout of ``f3d07fc`` in the work tree (``signoff run
 signoff/cbus_compact.toml -j 8``), which passed 29 checks and failed only the record, for want
 of a row in ``runs/signoff.csv``, and then with ``--record``, which wrote the rows. The base's
-and ECO 1's columns come from the clean checkout of release 1.4 (``runs/release_1_4.rst``).
+and ECO 1's columns come from the clean checkout of release 1.4 (its release run record).
 Insertion delay and register-pair skew come from the flow's clock report (``make
 compact_checks``), as for the base.
 
