@@ -32,6 +32,15 @@ set target_names {qdr0 qdr1 dram hash}
 set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 
 # floorplan
+set compact [expr {$layout_name eq "compact"}]
+
+# The compact derivative's repairs keep off clkdlybuf4s50_1, whose weak output in front of a
+# port buffer made the timing model of qdr0_cmd_valid 11.1 ps more pessimistic than the block
+# at the slow corner, over the hand-off check's 10 ps.
+if {$compact} {
+  lappend dont_use_cells sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+
 # The compact derivative has the slot of the next chip floorplan, and its utilization is the
 # one that its netlist gives in that slot. Its pair gaps are kept for wires and the side pins,
 # closed to cells. Its east margin is narrower than the west one, because the first
@@ -48,7 +57,6 @@ set target_slots {qdr0 {A west} qdr1 {A east} dram {B west} hash {B east}}
 # middle column. With gaps of 20.7 um that global route filled past their tracks the detailed
 # router took 2-pin nets across them on detours of 1,600 to 1,800 um for 440 to 470 um, whose
 # slews broke 0.675 ns, while row B's middle column was 61% used.
-set compact [expr {$layout_name eq "compact"}]
 set core_utilization [expr {$compact ? 0.574 : 0.46}]
 set frozen_die [expr {$compact ? {2552.000 1595.000} : {2853.480 1783.425}}]
 set aspect_ratio 1.6
