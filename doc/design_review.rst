@@ -536,11 +536,11 @@ finding.
        tracks across each row against the base's 1,612, and the first global
        route of the plan's arrangement left 1,096 routing cell edges short of
        tracks, 955 tracks of vertical overflow in the channels beside row B.
-     - Nine layouts, each from the overflow of the one before: columns of
-       their own for each row, push buffers level with the pull buffers,
-       pair gaps of 27.6 to 34.5 um without rows, every channel track given
-       to global routing. The ninth leaves 222 edges short after global
-       routing and routes with no violation.
+     - Ten layouts, each from the overflow or fault of the one before:
+       columns of their own for each row, push buffers level with the pull
+       buffers, pair gaps of 27.6 to 34.5 um without rows, every channel
+       track given to global routing. The tenth leaves 435 edges short after
+       global routing and routes with no violation.
      - ``make compact_channels``, sign-off ``routing`` and ``drc`` of
        ``cbus_compact``
    * - R46
@@ -599,10 +599,9 @@ finding.
        and in the compact outline its recovery paths to the pull engine are
        the worst setup paths of the first layouts (+0.132 ns in the flow at
        the slow corner in the fifth arrangement).
-     - None in the design. In the ninth arrangement the flow's worst setup
-       path at the slow corner runs from an engine port
-       (``pull_req_ready[4]``, +1.215 ns), and the reset paths keep
-       +2.732 ns.
+     - None in the design. In the layout the reset paths keep +4.118 ns in
+       sign-off, whose worst setup path runs within the pull engine
+       (+1.013 ns).
      - sign-off ``slack`` of ``cbus_compact``
 
 Three points were left to the design, with no fault found in the plan. A

@@ -599,13 +599,13 @@ final layout (``build/compact/pnr/cbus_final.*``) and checks them as the other l
 Its abstract is held to the base's pins, each on its edge and in its order, in its own
 outline (``--same-pins``), and ``make compact_handoff_bad`` shows that check refusing a copy
 with two neighbouring north pins swapped and one with a south pin moved to the west edge.
-The check times the views in sign-off's timer, because in this layout the register nearest
-the mean arrival of ``clk_half`` at the slow corner is a tie between two registers about
-20 ps apart, which the standalone timer splits the other way (review row R49). A chip
+The check times the views in sign-off's timer, because in the derivative's layouts the
+register nearest the mean arrival of ``clk_half`` at the slow corner was a tie between two
+registers about 20 ps apart, which the standalone timer split the other way (review row R49). A chip
 timer that reads the hand-off SDC uses the register that the file names and sees sign-off's
 port slacks.
 
-The figures below are from the work-tree run of the derivative's layout at ``f3d07fc`` (run
+The figures below are from the work-tree run of the derivative's layout at ``8a9d8c0`` (run
 record of the compact derivative).
 
 ==================================================  ===========================
@@ -613,14 +613,14 @@ Figure                                              Compact derivative
 ==================================================  ===========================
 ``clk_core``, ``clk_half``, ``clk_qtr``             12.0, 24.0, 48.0 ns
 port slacks, flow SDC against hand-off SDC          equal (in sign-off's timer)
-model against the block, four ports                 within 11.1 ps (one arc over
-                                                    the 10 ps of the check)
+model against the block, four ports                 within 6.4 ps
 pins as the base's abstract, edge and order         1,494, the same
 ==================================================  ===========================
 
-The model's setup arc of ``qdr0_cmd_valid`` at the slow corner is 11.1 ps more pessimistic
-than the block, on a path through a hold buffer into the port buffer, so the chip's timing of
-that output with the model errs on the safe side.
+An earlier layout's model was 11.1 ps more pessimistic than the block on the setup arc of
+``qdr0_cmd_valid``, through a weak hold buffer in front of the port buffer, and the layout's
+repairs now keep off that cell. The model's tables have four loads and four clock slews, so
+a chip load far from 1.8 and 18.3 fF is interpolated and may differ from the block by a few ps.
 
 Estimates
 ---------

@@ -21,8 +21,8 @@ Changes
   ``build/compact/``, and ``flow/settings.tcl`` keys the derivative's settings by the layout
   name ``compact``: the slot, columns of their own for each macro row, push buffers level with
   the pull buffers, pair gaps without rows, scan pins between the rows, the clock line 30 um
-  inside the core, the routing adjustments of its channels and bands, and the post-route
-  repair's slew guard and margin (the specification's Compact outline section).
+  inside the core, the routing adjustments of its channels and bands, repairs without
+  clkdlybuf4s50_1, and the post-route repair's slew guard and margin (the specification's Compact outline section).
 * The floorplan check reads each layout's settings through Tcl and holds the layout to its own
   figures. ``scripts/channel_budget.py`` counts each channel's tracks and the nets that global
   route sends across it, and ``make compact_channels`` runs it.
@@ -55,10 +55,8 @@ Known limits
 
 Those of release 1.4 stand. In addition:
 
-* Global routing of the derivative leaves 222 routing cell edges short of tracks, which
+* Global routing of the derivative leaves 435 routing cell edges short of tracks, which
   detailed routing resolves. The channels beside row B carry 71% of their tracks.
-* The derivative's timing model of ``qdr0_cmd_valid`` is 11.1 ps more pessimistic than the
-  block at the slow corner, over the hand-off check's 10 ps.
 * The derivative's hand-off check times in sign-off's timer, since the standalone timer picks
   another reference register for ``clk_half`` (review row R49).
 * The derivative has 16 spare groups with 315 gates.

@@ -1743,9 +1743,9 @@ Arrangement of the layout
 
 The first arrangement overflowed in global routing beside row B, where the
 row A signals crowd the middle column and the pair gaps while the east margin
-stays almost empty, and in the pair gaps of row A beside their side pins. Eight
+stays almost empty, and in the pair gaps of row A beside their side pins. Nine
 more layouts followed, each changing what the one before had overflowed or
-broken (run record of the compact derivative), and the layout takes the ninth.
+broken (run record of the compact derivative), and the layout takes the tenth.
 Each row has columns of its own, the push buffers stand with their top edges
 level with the pull buffers', and the pair gaps hold no rows.
 
@@ -1765,9 +1765,11 @@ MX and the push buffers R0, as in the base. Global routing gets every met2
 and met4 track of the channels, which hold no cells, and takes the base's 35%
 and 10% off those layers in the bands that hold the cells, starting 20.7 um
 from each macro row, where the channels' wires still run side by side. The
-global route still leaves 222 routing cell edges short of tracks, and
-detailed routing ends with no violation. The pair gaps carry 73 to 95% of
-their tracks at the rows' middle lines, and two nets that crossed a gap of
+repairs keep off clkdlybuf4s50_1, a weak hold buffer that made the timing
+model of one port 11.1 ps more pessimistic than the block. The global route
+still leaves 435 routing cell edges short of tracks, and detailed routing
+ends with no violation. The pair gaps carry 77 to 94% of their tracks at the
+rows' middle lines, and two nets that crossed a gap of
 20.7 um on detours four times their span broke the slew guard of post-route
 repair in an earlier layout, so the gaps are the first place to look after a
 change.

@@ -43,6 +43,8 @@ eighth      1d888fa    a third of each gap's tracks held     0               (he
                        back                                                                  -1.15 to +0.37 ns, stopped
 ninth       f3d07fc    row B's gaps 34.5 and 27.6 um,        220             0 / 0           222 edges short, routed clean,
                        no tracks held back                                                   no repair needed
+tenth       8a9d8c0    the ninth with clkdlybuf4s50_1 kept   435             0 / 0           435 edges short, routed clean,
+                       out of the repairs                                                    no repair needed
 ==========  =========  ====================================  ==============  ==============  ==================================
 
 Before the first layout, one global route of the base's clock tree database at four threads
@@ -98,71 +100,88 @@ of setup with 25 to 93 slew misses, and it was dropped. The ninth widened row B'
 34.5 and 27.6 um from its middle column. Its placed timing at the slow corner was -0.384 ns
 after detailed placement, within the placement gate of -0.60 ns (5% of 12.0 ns), its route
 stage passed with +1.157 ns of setup, the detailed router left no violation, and post-route
-repair found nothing over its guard. This is the layout of the derivative. The placed
-timing of the others lay between -0.229 and -0.590 ns, within the gate as well.
+repair found nothing over its guard. The placed timing of the others lay between -0.229 and
+-0.590 ns, within the gate as well.
+
+The ninth arrangement gave SIGNOFF PASS (29 checks, +1.423 ns setup, +0.100 ns hold,
+95.98 mW), but its hand-off check failed on one model arc: ``qdr0_cmd_valid`` setup at the
+slow corner was 11.1 ps more pessimistic in the model than in the block, over the check's
+10 ps. The path runs from the port register through a clkdlybuf4s50_1 hold buffer (0.88 ns)
+into the port buffer, a chain of weak stages like the one of review row R42. The model's
+table of that arc has four loads (1.8, 18.3, 201.8 and 669.9 fF) and four clock slews (0,
+0.224, 0.630 and 0.745 ns), and the check's 15 fF falls between the first two loads. Timing
+the block at each load by hand, without derates, gave slacks of 12.4104, 12.3538 and
+12.3352 ns at 1.8, 15 and 18.3 fF, so linear interpolation over the loads alone is 3.6 ps
+pessimistic; the rest was not traced. The tenth keeps clkdlybuf4s50_1 out of the repairs,
+tried first in a separate work tree, where every model arc agreed within 6.4 ps. Its placement
+is the ninth's, its route stage passed with +0.766 ns of setup, and it is the layout of the
+derivative.
 
 Sign-off
 --------
 
-The recorded run on the layout of ``f3d07fc`` took 33 minutes beside other layout runs::
+The recorded run on the layout of ``8a9d8c0`` took 29 minutes::
 
-    PASS  electrical   19 of 19 items passed, 692 s
-    PASS  slack        42 of 42 items passed, 695 s
-    PASS  lvs          11 of 11 items passed, 1176 s
-    PASS  drc          3 of 3 items passed, 1998 s
+    PASS  electrical   19 of 19 items passed, 477 s
+    PASS  slack        42 of 42 items passed, 482 s
+    PASS  lvs          11 of 11 items passed, 1169 s
+    PASS  drc          3 of 3 items passed, 1755 s
     PASS  goals        4 of 4 items passed, 0 s
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS cbus_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The other configurations' rows of ``runs/signoff.csv`` are unchanged. The own checks passed on
-the same layout (``make compact_checks``): the floorplan check placed (57.38%) and routed, with
+It rewrote the derivative's rows of ``runs/signoff.csv``, which the recorded run of the ninth
+arrangement (``f3d07fc``, also SIGNOFF PASS with 29 checks) had written first. The other
+configurations' rows are unchanged. The own checks passed on the same layout (``make
+compact_checks``): the floorplan check placed (57.38%) and routed, with
 ``tests/cases/floorplan_compact_bad.def`` refused for a die over the slot, a gap open to cells,
 a turned push buffer and a pin on the wrong edge, the tree budget, the clock check in both
 modes at both corners, the scan shift check through every chain and the four-state reset
-check, each with its bad input. ``make compact_repair_planted`` found 29 slew misses on a
-planted weak driver and left none, with the clock check passing. ``make compact_handoff_bad``
-refused both bad abstracts. The base, grade 91 and the low-power layout were rebuilt with the
-final settings and wrote the DEFs of release 1.4 again (checksums ``fc2a6289``, ``e48ba17d``
-and ``61a48172``), and ECO 1's layout is unchanged (``fb23be1a``).
+check, each with its bad input. ``make compact_repair_planted`` found 28 slew misses in
+``shift`` at the slow corner on a planted weak driver and left none, with the clock check
+passing. ``make compact_handoff`` passed, every model arc within 6.4 ps of the block and the
+SDC files equal to the flow's constraints, and ``make compact_handoff_bad`` refused both bad
+abstracts. The base, grade 91 and the low-power layout were rebuilt with the settings of
+``f3d07fc`` and wrote the DEFs of release 1.4 again (checksums ``fc2a6289``, ``e48ba17d`` and
+``61a48172``), and ECO 1's layout is unchanged (``fb23be1a``). The setting of ``8a9d8c0`` is
+keyed by the derivative's name.
 
 Channels of the layout
 ----------------------
 
-The plan's budget against the first global route of the ninth arrangement (``make
-compact_channels`` at ``f3d07fc``), counted across the middle line of each row. Offered
+The plan's budget against the first global route of the tenth arrangement (``make
+compact_channels`` at ``8a9d8c0``), counted across the middle line of each row. Offered
 tracks are the met2 and met4 tracks inside the channel, less the met4 tracks under a strap.
 The plan's figures are those of its first arrangement, whose channels had other widths.
 
 ================  ======  =========  =========  =========  ======  =========  =========  =========
 Channel           Row A   Offered    Planned    Used       Row B   Offered    Planned    Used
 ================  ======  =========  =========  =========  ======  =========  =========  =========
-west margin       52.0    165        about 130  102        38.2    119        about 50   91
-west pair gap     27.6    90         15         77         34.5    110        15         104
-middle column     68.5    219        about 200  100        89.2    285        about 330  197
-east pair gap     27.6    87         15         72         27.6    89         15         65
-east margin       30.4    97         about 125  35         16.6    52         about 40   5
-**All**           206.1   658        about 485  386        206.1   655        about 450  462
+west margin       52.0    165        about 130  109        38.2    119        about 50   97
+west pair gap     27.6    90         15         69         34.5    110        15         103
+middle column     68.5    219        about 200  94         89.2    285        about 330  180
+east pair gap     27.6    87         15         74         27.6    89         15         81
+east margin       30.4    97         about 125  34         16.6    52         about 40   4
+**All**           206.1   658        about 485  380        206.1   655        about 450  465
 ================  ======  =========  =========  =========  ======  =========  =========  =========
 
 Widths are in um. The plan put the row B coprocessor ports in the outer margins and the
 row A signals in the middle column, and expected the pair gaps to carry their side pins
 alone. The router instead takes through wires down the pair gaps, the shortest way between
-the bands beside a target's two macros, so the gaps carry 65 to 104 nets where the plan
+the bands beside a target's two macros, so the gaps carry 69 to 103 nets where the plan
 counted 15, and the margins and the middle column carry less than planned. Beside row B the
-east margin carries 5 nets. The totals came out within 20% of the plan, and no channel's
-wires outnumber its tracks at the middle lines. Beside row A the total is 59% of the
+east margin carries 4 nets. The totals came out within 22% of the plan, and no channel's
+wires outnumber its tracks at the middle lines. Beside row A the total is 58% of the
 offered tracks and beside row B 71%, against 26% and 31% in the base.
 
 
 Figures beside the base
 -----------------------
 
-Sign-off ran on the layout of ``f3d07fc`` in the work tree (``signoff run
-signoff/cbus_compact.toml -j 8``), which passed 29 checks and failed only the record, for want
-of a row in ``runs/signoff.csv``, and then with ``--record``, which wrote the rows. The base's
-and ECO 1's columns come from the clean checkout of release 1.4 (its release run record).
-Insertion delay and register-pair skew come from the flow's clock report (``make
-compact_checks``), as for the base.
+Sign-off's figures come from the recorded run on the layout of ``8a9d8c0``. The base's and
+ECO 1's come from the clean checkout of release 1.4 (its release run record). Insertion delay
+and register-pair skew come from the flow's clock report (``make compact_checks``), as for
+the base.
 
 ===============================  ==================  ==================  ==================
 Figure                           Base                ECO 1               Compact
@@ -172,62 +191,63 @@ Die                              2,853.48 x          2,853.48 x          2,552.0
 Die area                         5,088,967 um2       5,088,967 um2       4,070,440 um2
 Core area                        4,985,873 um2       4,985,873 um2       3,980,458 um2
 Utilization at global placement  46.09%              46.09%              57.38%
-Utilization, routed              48.43%              48.43%              60.04%
-Placed cells                     37,785              37,785              37,733
-Wire length                      3,112,432 um        3,115,391 um        3,036,293 um
-Setup, worst of every corner     +1.030 ns           +1.029 ns           +1.423 ns
-Hold, worst of every corner      +0.086 ns           +0.086 ns           +0.100 ns
-Power, workload, typical         98.57 mW            97.60 mW            95.98 mW
-Latest clock sink, slow          3.380 ns            3.380 ns            3.331 ns
-Worst register pair, slow        0.378 ns            0.378 ns            0.444 ns
-Port skew                        0.253 ns            0.254 ns            0.290 ns
+Utilization, routed              48.43%              48.43%              60.15%
+Placed cells                     37,785              37,785              35,624
+Wire length                      3,112,432 um        3,115,391 um        3,005,396 um
+Setup, worst of every corner     +1.030 ns           +1.029 ns           +1.013 ns
+Hold, worst of every corner      +0.086 ns           +0.086 ns           +0.108 ns
+Power, workload, typical         98.57 mW            97.60 mW            95.90 mW
+Latest clock sink, slow          3.380 ns            3.380 ns            3.347 ns
+Worst register pair, slow        0.378 ns            0.378 ns            0.445 ns
+Port skew                        0.253 ns            0.254 ns            0.304 ns
 Static IR drop                   0.061%              0.061%              0.061%
 Router violations, DRC, LVS      0, 0, clean         0, 0, clean         0, 0, clean
 ===============================  ==================  ==================  ==================
 
-The worst setup path of ``func`` at the slow corner runs from the engine pin
-``pull_data_valid[7]`` to ``u_pull.accept_target[0]`` (+1.423 ns), the class that also leads
-the base. Its worst hold path, at the fast corner in both modes, runs within the command
-queue of target 1, from ``read_ptr[9]`` to ``g_entry[10].stored[36]`` (+0.100 ns). The worst
-setup path of ``shift`` runs from ``scan_en`` to ``u_pull.pbuf_wr_en[3]`` (+11.971 ns). The
-core reset's recovery paths, which led the flow's report of the fifth arrangement at
-+0.132 ns, keep +2.881 ns in sign-off. The latest sink is ``clk_core`` at the pull engine in
-both modes, and in the fast corner the latest sink is 1.294 ns and the worst pair 0.170 ns.
+The worst setup path of ``func`` at the slow corner runs within the pull engine, from
+``u_pull.pending_target[0]`` to ``u_pull.free_ge16[0]`` (+1.013 ns). Its worst hold path, at
+the fast corner in both modes, runs from the pull engine's output list
+(``u_pull.g_out[7].entry[7]``) to target 3's command queue (+0.108 ns). The worst setup path
+of ``shift`` runs from ``scan_en`` to the half-rate divider gate (+10.866 ns). The core
+reset's recovery paths, which led the flow's report of the fifth arrangement at +0.132 ns,
+keep +4.118 ns in sign-off. In the fast corner the latest sink is 1.300 ns and the worst
+pair 0.184 ns.
 
 Power by class
 --------------
 
 Sign-off's power check runs the workload on the routed netlist at the typical corner.
 ``scripts/power_classes.py`` splits its instance table by class. ECO 1's column is from the
-clean checkout of release 1.4, the derivative's from the first work-tree sign-off of
-``f3d07fc``, whose layout the recorded run repeats.
+clean checkout of release 1.4, the derivative's from the recorded run of ``8a9d8c0``.
 
 ======================================  ===========  =============  ========  ==========
 Class                                   ECO 1 cells  Compact cells  ECO 1 mW  Compact mW
 ======================================  ===========  =============  ========  ==========
 SRAM macros, own power                  8            8              22.55     22.53
-clock pads                              387          128            1.71      0.66
-clock lines and taps                    175          155            4.11      3.88
-clock tree leaves                       845          851            5.04      4.90
+clock pads                              387          129            1.71      0.66
+clock lines and taps                    175          155            4.11      3.87
+clock tree leaves                       845          850            5.04      4.90
 clock gates                             194          194            0.66      0.66
-repair buffers, load_slew               4,324        3,500          5.97      4.99
-repair buffers, rebuffer                3,419        3,892          3.47      3.28
-repair buffers, max_cap                 178          221            0.26      0.40
-repair buffers, other                   794          818            0.30      0.32
-hold buffers                            2,082        1,566          0.19      0.15
-port buffers                            848          980            0.19      0.25
-registers                               8,697        8,697          8.96      8.96
-logic                                   15,329       16,198         4.19      4.99
+repair buffers, load_slew               4,324        4,842          5.97      7.47
+repair buffers, rebuffer                3,419        415            3.47      0.31
+repair buffers, max_cap                 178          260            0.26      0.42
+repair buffers, other                   794          104            0.30      0.04
+hold buffers                            2,082        1,554          0.19      0.13
+port buffers                            848          983            0.19      0.25
+registers                               8,697        8,697          8.96      8.95
+logic                                   15,329       16,959         4.19      5.71
 macro allowance                                                     40.00     40.00
-**Total**                                                           97.60     95.98
+**Total**                                                           97.60     95.90
 ======================================  ===========  =============  ========  ==========
 
-The derivative draws 1.62 mW less. The clock pads account for 1.05 mW of it: in the
-smaller outline the taps lie nearer the pin and nearer each other, so 128 pads balance them
-where the base needs 387. The shorter wires take 0.98 mW off the load_slew buffers and 0.23 mW
-off the clock lines. The logic draws 0.80 mW more, with 869 more cells, and the port and
-max_cap buffers 0.20 mW more. These were read from the class totals alone and not traced net
-by net. The registers and the macros are unchanged.
+The derivative draws 1.70 mW less. The clock pads account for 1.05 mW of it: in the smaller
+outline the taps lie nearer the pin and nearer each other, so 129 pads balance them where the
+base needs 387, and the clock lines and leaves draw 0.38 mW less on shorter wires. The repair
+buffers draw 1.76 mW less in all, and the logic 1.52 mW more with 1,630 more cells. Their
+mix differs from ECO 1's: 415 rebuffer cells against 3,419 and 518 more load_slew buffers,
+after the repairs lost clkdlybuf4s50_1 (the ninth arrangement's layout had 3,892 rebuffer
+cells and drew 95.98 mW). These were read from the class totals alone and not traced net by
+net. The registers and the macros are unchanged.
 
 Pictures
 --------
@@ -238,26 +258,19 @@ the others, cells shaded by unit, the clock lines in red and the spare cell grou
 What failed or was not checked
 ------------------------------
 
-* Every arrangement from the first to the ninth leaves routing cell edges short of tracks
-  after global routing (222 in the layout). Detailed routing resolves them with no violation,
+* Every arrangement from the first to the tenth leaves routing cell edges short of tracks
+  after global routing (435 in the layout). Detailed routing resolves them with no violation,
   but global route's estimate of those nets is not what was built.
-* The pair gaps carry 65 to 104 nets each beside the rows, where the plan counted only their
+* The pair gaps carry 69 to 103 nets each beside the rows, where the plan counted only their
   side pins, so the plan's per-channel figures were off by up to a factor of seven there.
-* The hand-off model check fails on one arc. ``qdr0_cmd_valid`` setup at the slow corner
-  is 11.1 ps more pessimistic in the model than in the block (12.2476 against 12.2587 ns),
-  over the check's 10 ps. Its path runs from the port register through a clkdlybuf4s50_1
-  hold buffer (0.88 ns) into the port buffer, a chain of weak stages like the one of review
-  row R42. The model's table of that arc has four loads (1.8, 18.3, 201.8 and 669.9 fF) and
-  four clock slews (0, 0.224, 0.630 and 0.745 ns), and the check's 15 fF falls between the
-  first two loads. Timing the block at each load by hand, without derates, gave slacks of
-  12.4104, 12.3538 and 12.3352 ns at 1.8, 15 and 18.3 fF, so linear interpolation over the
-  loads alone is 3.6 ps pessimistic. The rest was not traced, and the clock slew's
-  interpolation is the likely share. Every other model arc agrees within 6.7 ps, and the
-  hand-off SDC files agree with the flow's constraints exactly.
+* The ninth arrangement's hand-off check failed on one model arc by 1.1 ps over its 10 ps
+  (above). The tenth passes, but the cause inside the model writer, beyond the 3.6 ps of load
+  interpolation, was not traced, and another port could meet it after a change.
 * The hand-off check of the derivative times in sign-off's timer. In the standalone timer
-  its ``clk_half`` and ``clk_qtr`` ports differ by up to 25 ps between the two files, because
-  the two timers pick different reference registers for a clock whose mean arrival falls
-  between two registers (review row R49).
+  its ``clk_half`` and ``clk_qtr`` ports differed by up to 25 ps between the two files on the
+  ninth arrangement, because the two timers picked different reference registers for a clock
+  whose mean arrival falls between two registers (review row R49). The tenth was not timed
+  in the standalone timer.
 * Post-route repair mends only the nets over its 0.675 ns guard in the derivative. The
   layout had none, so the stage copied the routed database.
 * The derivative has 16 spare groups with 315 gates, where the base has 18 with 351

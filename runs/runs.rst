@@ -43,6 +43,7 @@ compact_sixth   585092a global route     +0.977     0         +0.385 646 short  
 compact_seventh 713b486 post-route rep.  +0.739     0         +0.230 843 short         \-    not recorded    not recorded
 compact_eighth  1d888fa global route     -1.064     \-        +0.369 61 short          \-    not recorded    not recorded
 compact_ninth   f3d07fc full sign-off    +1.423     0         +0.100 222 short         0     37,733          456,178
+compact_tenth   8a9d8c0 full sign-off    +1.013     0         +0.108 435 short         0     35,624          460,320
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
 The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
@@ -90,8 +91,10 @@ The compact rows are the compact derivative at 12.0 ns (``compact.rst``). Their 
 the count of routing cell edges whose wires outnumber their tracks at the end of the route
 stage, or of the first global route for compact_second, which was judged there alone. Rows
 that stop at global route or post-route repair take the flow's figures of the stage that
-stopped. compact_fifth and compact_ninth take sign-off's figures, compact_fifth failing on
-three DRC markers and two slews, compact_ninth passing.
+stopped. compact_fifth, compact_ninth and compact_tenth take sign-off's figures, compact_fifth
+failing on three DRC markers and two slews, the other two passing. compact_ninth failed its
+hand-off check on one model arc, and compact_tenth, the layout of the derivative, keeps the
+weak hold buffer of that arc out of its repairs.
 
 Records:
 
@@ -121,7 +124,7 @@ Records:
   the mixed-traffic estimate of the macros.
 * ``lp_banks.rst``: the register bank gates of the low-power layout, the reset flop table with
   load activity, the pull bus copies, the clock pads behind the gates, and power by class.
-* ``compact.rst``: the compact derivative's floor plan against nine layouts judged at global
+* ``compact.rst``: the compact derivative's floor plan against ten layouts judged at global
   route, its channels, its sign-off beside the base and ECO 1, and power by class.
 * ``mutants.rst``: the survivor of sign-off's default mutant draw and the test that now
   catches it.

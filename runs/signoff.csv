@@ -18,19 +18,19 @@ cbus,wire_length_um,3.11243e+06
 cbus_compact,bench_cmd_latency_half,6
 cbus_compact,bench_cmd_per_cycle,1.75
 cbus_compact,bench_push_per_cycle,1.75
-cbus_compact,cell_area_um2,456178
+cbus_compact,cell_area_um2,460320
 cbus_compact,core_area_um2,3.98046e+06
 cbus_compact,die_area_um2,4.07044e+06
 cbus_compact,excepted_endpoints,1362
 cbus_compact,exceptions,10
-cbus_compact,hold_slack_ns,0.10006
+cbus_compact,hold_slack_ns,0.108205
 cbus_compact,max_delays_ns,12
 cbus_compact,period_ns,12
-cbus_compact,power_mw,95.984
-cbus_compact,setup_slack_ns,1.42274
+cbus_compact,power_mw,95.9049
+cbus_compact,setup_slack_ns,1.01283
 cbus_compact,synth_cells,25752
 cbus_compact,timed_endpoints,48418
-cbus_compact,wire_length_um,3.03629e+06
+cbus_compact,wire_length_um,3.0054e+06
 cbus_eco1,bench_cmd_latency_half,6
 cbus_eco1,bench_cmd_per_cycle,1.75
 cbus_eco1,bench_push_per_cycle,1.75
