@@ -141,10 +141,10 @@ check, each with its bad input. ``make compact_repair_planted`` found 28 slew mi
 ``shift`` at the slow corner on a planted weak driver and left none, with the clock check
 passing. ``make compact_handoff`` passed, every model arc within 6.4 ps of the block and the
 SDC files equal to the flow's constraints, and ``make compact_handoff_bad`` refused both bad
-abstracts. The base, grade 91 and the low-power layout were rebuilt with the settings of
-``f3d07fc`` and wrote the DEFs of release 1.4 again (checksums ``fc2a6289``, ``e48ba17d`` and
-``61a48172``), and ECO 1's layout is unchanged (``fb23be1a``). The setting of ``8a9d8c0`` is
-keyed by the derivative's name.
+abstracts. The base, grade 91 and the low-power layout were rebuilt with the final settings
+(``39ab465``) and wrote the DEFs of release 1.4 again (checksums ``fc2a6289``, ``e48ba17d`` and
+``61a48172``), and ECO 1's layout, rebuilt with the settings of ``f3d07fc``, is unchanged
+(``fb23be1a``).
 
 Channels of the layout
 ----------------------
