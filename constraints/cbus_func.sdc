@@ -133,6 +133,31 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
+# The ring node sends a read's data bytes a fixed 14 ring cycles after its header, without
+# waiting for the handshake, so the request and acknowledge levels must cross quickly. Their
+# data paths are held to 4.0 ns in every grade, which with 3.5 ns of clock tree difference on
+# each crossing keeps the sum of both crossings under the 16 ns that the frame delay allows.
+proc ring_register {name} {
+    set pattern "^[string map {. {\.}} $name](_reg|\[^A-Za-z0-9_\]|$)"
+    set found {}
+    foreach cell [all_registers -cells] {
+        if {[regexp $pattern [get_full_name $cell]]} {
+            lappend found $cell
+        }
+    }
+    if {[llength $found] != 1} {
+        error "ring handshake register $name: [llength $found] flops match"
+    }
+    return $found
+}
+proc ring_sync_input {name} {
+    get_pins -of_objects [ring_register $name.sync_stage1] -filter "lib_pin_name == D"
+}
+set_max_delay 4.0 -ignore_clock_latency -from [ring_register u_ring_node.req] \
+    -to [ring_sync_input u_ring_resp.u_req_sync]
+set_max_delay 4.0 -ignore_clock_latency -from [ring_register u_ring_resp.ack] \
+    -to [ring_sync_input u_ring_node.u_ack_sync]
+
 # resets
 # Both resets are asserted asynchronously and released through a synchronizer in each domain
 # that they clear, so their pins get a bound of one core period and no hold check. The zero

@@ -218,6 +218,28 @@ check_clocks_bad:
 	@grep -q 'skew 0.712 ns from clk_ring to clk_core .* over 0.6 ns' $(PNR_DIR)/check_clocks_shift_bad.log
 	@echo "check_clocks rejects tests/cases/clocks_over_limit.txt and tests/cases/clocks_shift_over_limit.txt"
 
+# ring handshake crossings against the frame delay's bounds, one corner a session
+RING_REPORTS = $(CORNERS:%=$(PNR_DIR)/reports/cbus_final.ring.%.txt)
+RING_REPORT_COMMAND = for corner in $(CORNERS); do \
+  CORNER=$$corner STAGE=cbus_final $(PNR_ENV) $(ROUTER) -exit flow/ring_report.tcl > $(PNR_LOG_DIR)/ring_report_$$corner.log 2>&1 \
+  || { tail -n 30 $(PNR_LOG_DIR)/ring_report_$$corner.log; exit 1; }; done
+
+$(RING_REPORTS) &: flow/ring_report.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_VIEWS) $(FINAL_BASE).odb \
+  $(CORNERS:%=$(FINAL_BASE).%.spef) $(call command_file,ring_report,$(RING_REPORT_COMMAND))
+	$(call run_stamped,cbus_final.ring,$(RING_REPORTS),$(RING_REPORT_COMMAND))
+
+.PHONY: ring_bounds ring_bounds_bad
+ring_bounds: $(RING_REPORTS)
+	python3 scripts/check_ring.py $^
+
+ring_bounds_bad:
+	@mkdir -p $(PNR_DIR)
+	@! python3 scripts/check_ring.py tests/cases/ring_bounds_over.txt > $(PNR_DIR)/ring_bounds_bad.log 2>&1
+	@grep -q 'acknowledge data path 4.214 ns over 4.0 ns' $(PNR_DIR)/ring_bounds_bad.log
+	@grep -q 'request clock difference 3.612 ns over 3.5 ns' $(PNR_DIR)/ring_bounds_bad.log
+	@grep -q 'both crossings take 16.* ns, not under 16.0 ns' $(PNR_DIR)/ring_bounds_bad.log
+	@echo "ring_bounds rejects tests/cases/ring_bounds_over.txt"
+
 # routed picture
 ROUTED_PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen LEF_FILES="$(PNR_LEFS)" DEF_FILE=$(FINAL_BASE).def \
   IMAGE_FILE=$(ROUTED_IMAGE) $(OPENROAD) -gui -no_splash -exit flow/picture.tcl > $(PNR_LOG_DIR)/picture_routed.log 2>&1 \
