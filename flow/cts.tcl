@@ -108,6 +108,10 @@ report_placement 8_cts_tree " before repair"
 # the shift mode get their hold repair alongside the functional paths.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The setup repair resizes and rebuffers after the electrical repair has run, and can leave a
+# driver it weakened over the slew limit, so the electrical repair runs again before hold.
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 
 # legalization
