@@ -83,6 +83,7 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/handoff.mk
 include eco/eco1.mk
+include eco/eco2.mk
 include grade/grade91.mk
 include lp/lp.mk
 include compact/compact.mk
@@ -137,31 +138,26 @@ tree_budget_gates_bad:
 	  echo "tree_budget rejects tests/cases/tree_budget_bank_$$case.txt"; \
 	done
 
+# The flow's share runs on the base grade's layout of ECO 2's copy, the layout that is handed
+# off, and the frozen sources keep their bench.
 ci:
 	$(MAKE) bench
-	$(MAKE) eco1_ci
+	$(MAKE) eco2_ci
 	$(MAKE) grade91_ci
 	$(MAKE) lp_ci
 	$(MAKE) compact_ci
-	$(MAKE) place_global
-	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
-	$(MAKE) early
-	$(MAKE) check_floorplan
-	$(MAKE) check_floorplan_bad
-	$(MAKE) tree_budget
-	$(MAKE) tree_budget_bad
-	$(MAKE) xprop
-	$(MAKE) xprop_bad
+	$(ECO2_MAKE) place_global
+	$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_PNR)/5_place_global.v
+	signoff run $(ECO2_CONFIG) --early $(ECO2_PNR)/5_place_global.def
+	$(ECO2_MAKE) check_floorplan check_floorplan_bad tree_budget tree_budget_bad ring_bounds_bad xprop xprop_bad
 
 # The own checks run whatever the sign-off command says, and the target fails if either failed.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. The base is signed off
-# first, then ECO 1, which starts from the base's final layout, then the 11.0 ns grade, the
-# low-power layout and the compact derivative.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k scan_shift scan_shift_bad xprop xprop_bad tree_budget tree_budget_bad check_floorplan \
-	  check_floorplan_routed check_clocks check_clocks_bad || status=1; \
-	$(MAKE) eco1_signoff || status=1; \
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Every layout of release
+# 1.1's function with ECO 2 is signed off: the base grade, grade 91, the low-power layout and the
+# compact derivative. The frozen base and ECO 1's metal change are rebuilt from release 1.4.
+signoff: $(SYNTH_NETLIST)
+	status=0; \
+	$(MAKE) eco2_signoff || status=1; \
 	$(MAKE) grade91_signoff || status=1; \
 	$(MAKE) lp_signoff || status=1; \
 	$(MAKE) compact_signoff || status=1; \

@@ -7,7 +7,7 @@ COMPACT_DIR := $(BUILD)/compact
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 COMPACT_PNR := $(COMPACT_DIR)/pnr
 COMPACT_FINAL := $(COMPACT_PNR)/cbus_final
-COMPACT_VARS = LAYOUT_NAME=compact SYN_DIR=$(ECO1_SYN_DIR) RTL="$(ECO1_RTL)" \
+COMPACT_VARS = LAYOUT_NAME=compact SYN_DIR=$(ECO2_SYN_DIR) RTL="$(ECO2_RTL)" \
   PNR_DIR=$(COMPACT_PNR) PNR_IMAGE=runs/compact_placed.png ROUTED_IMAGE=runs/compact_routed.png \
   HANDOFF_DIR=$(COMPACT_DIR)/handoff CHECK_SIM_DIR=$(COMPACT_DIR)/scansim REPAIR_PLANTED_DIR=$(COMPACT_DIR)/repair_planted \
   FLOORPLAN_BAD=tests/cases/floorplan_compact_bad.def FLOORPLAN_BAD_MORE="over.the.slot gap.open.to.cells"
@@ -16,7 +16,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory $(COMPACT_VARS)
 .PHONY: compact_synth compact_place compact_channels compact_layout compact_checks compact_signoff \
   compact_handoff compact_handoff_bad compact_repair_planted compact_equiv compact_xprop compact_run
 
-compact_synth: eco1_synth
+compact_synth: eco2_synth
 
 # first judgement: global placement, before the clock tree
 compact_place: compact_synth
@@ -46,7 +46,7 @@ compact_equiv: compact_layout
 compact_checks: compact_layout
 	status=0; \
 	$(COMPACT_MAKE) -k check_floorplan check_floorplan_bad check_floorplan_routed tree_budget tree_budget_bad \
-	  check_clocks check_clocks_bad scan_shift scan_shift_bad compact_xprop || status=1; \
+	  check_clocks check_clocks_bad ring_bounds ring_bounds_bad scan_shift scan_shift_bad compact_xprop || status=1; \
 	$(MAKE) --no-print-directory xprop_bad CHECK_SIM_DIR=$(COMPACT_DIR)/scansim || status=1; \
 	exit $$status
 
@@ -68,7 +68,7 @@ compact_repair_planted: compact_layout
 # registers of clk_half lie about 10 ps either side of that clock's mean arrival at the slow
 # corner, and the standalone timer's mean is 0.2 ps off sign-off's, so it picks the other one
 # as the port delays' reference and every clk_half port moves by their 20 ps.
-COMPACT_SAME_PINS := $(HANDOFF_DIR)/cbus.lef
+COMPACT_SAME_PINS := $(ECO2_ABSTRACT)
 
 compact_handoff: compact_layout $(COMPACT_SAME_PINS)
 	$(COMPACT_MAKE) handoff HANDOFF_SAME_PINS=$(COMPACT_SAME_PINS) TIMER=openroad

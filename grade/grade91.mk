@@ -21,16 +21,16 @@ GRADE91_MAKE = $(MAKE) --no-print-directory $(GRADE91_VARS)
 
 grade91_sources: $(GRADE91_DESIGN)
 
-$(GRADE91_SRC)/inputs.sha256: FORCE $(ECO1_DESIGN)
-	$(call stamp,$(ECO1_DESIGN) $(ECO1_RTL) $(wildcard $(ECO1_SRC)/tb/*.sv $(ECO1_SRC)/tb/*.svh) grade/grade91.mk scripts/derive_design.py,grade91 sources $(GRADE91_PERIOD))
+$(GRADE91_SRC)/inputs.sha256: FORCE $(ECO2_DESIGN)
+	$(call stamp,$(ECO2_DESIGN) $(ECO2_RTL) $(wildcard $(ECO2_SRC)/tb/*.sv $(ECO2_SRC)/tb/*.svh) grade/grade91.mk scripts/derive_design.py,grade91 sources $(GRADE91_PERIOD))
 
 # The grade's design description is ECO 1's with the grade's folder and the core clock's
 # period and target at the grade's period, since the bench runs at the first clock's period.
 $(GRADE91_DESIGN): $(GRADE91_SRC)/inputs.sha256
 	rm -rf $(GRADE91_SRC)/rtl $(GRADE91_SRC)/tb $(GRADE91_SRC)/tests
 	mkdir -p $(GRADE91_SRC)
-	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(GRADE91_SRC)/
-	python3 scripts/derive_design.py $(ECO1_DESIGN) $(ECO1_SRC) $(GRADE91_SRC) $@.new --period $(GRADE91_PERIOD)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/tests $(GRADE91_SRC)/
+	python3 scripts/derive_design.py $(ECO2_DESIGN) $(ECO2_SRC) $(GRADE91_SRC) $@.new --period $(GRADE91_PERIOD)
 	mv -f $@.new $@
 
 grade91_synth: $(GRADE91_DESIGN)
@@ -52,7 +52,7 @@ grade91_equiv: grade91_layout
 # sources, and grade91_xprop checks the grade's own netlist.
 grade91_checks: grade91_layout
 	status=0; \
-	$(GRADE91_MAKE) -k check_floorplan check_floorplan_routed tree_budget tree_budget_bad check_clocks check_clocks_bad \
+	$(GRADE91_MAKE) -k check_floorplan check_floorplan_routed tree_budget tree_budget_bad check_clocks check_clocks_bad ring_bounds ring_bounds_bad \
 	  scan_shift scan_shift_bad grade91_xprop || status=1; \
 	$(MAKE) --no-print-directory xprop_bad CHECK_SIM_DIR=$(GRADE91_DIR)/scansim || status=1; \
 	exit $$status
@@ -79,7 +79,7 @@ grade91_repair_planted: grade91_layout
 
 # The grade's abstract must repeat the base's outline and pin shapes, so that the chip's
 # floorplan takes either grade.
-GRADE91_SAME_ABSTRACT := $(HANDOFF_DIR)/cbus.lef
+GRADE91_SAME_ABSTRACT := $(ECO2_ABSTRACT)
 
 grade91_handoff: grade91_layout $(GRADE91_SAME_ABSTRACT)
 	$(GRADE91_MAKE) handoff HANDOFF_SAME_ABSTRACT=$(GRADE91_SAME_ABSTRACT)

@@ -22,15 +22,15 @@ LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
 
 lp_sources: $(LP_DESIGN)
 
-$(LP_SRC)/inputs.sha256: FORCE $(ECO1_DESIGN)
-	$(call stamp,$(ECO1_DESIGN) $(ECO1_RTL) $(wildcard $(ECO1_SRC)/tb/*.sv $(ECO1_SRC)/tb/*.svh) $(LP_PATCH) lp/lp.mk scripts/derive_design.py,lp sources)
+$(LP_SRC)/inputs.sha256: FORCE $(ECO2_DESIGN)
+	$(call stamp,$(ECO2_DESIGN) $(ECO2_RTL) $(wildcard $(ECO2_SRC)/tb/*.sv $(ECO2_SRC)/tb/*.svh) $(LP_PATCH) lp/lp.mk scripts/derive_design.py,lp sources)
 
 $(LP_DESIGN): $(LP_SRC)/inputs.sha256
 	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/tests
 	mkdir -p $(LP_SRC)
-	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(LP_SRC)/
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/tests $(LP_SRC)/
 	patch -s -p1 -d $(LP_SRC) --no-backup-if-mismatch < $(LP_PATCH)
-	python3 scripts/derive_design.py $(ECO1_DESIGN) $(ECO1_SRC) $(LP_SRC) $@.new
+	python3 scripts/derive_design.py $(ECO2_DESIGN) $(ECO2_SRC) $(LP_SRC) $@.new
 	mv -f $@.new $@
 
 lp_synth: $(LP_DESIGN)
@@ -53,7 +53,7 @@ lp_equiv: lp_layout
 lp_checks: lp_layout
 	status=0; \
 	$(LP_MAKE) -k check_floorplan check_floorplan_routed tree_budget tree_budget_bad tree_budget_gates tree_budget_gates_bad \
-	  check_clocks check_clocks_bad \
+	  check_clocks check_clocks_bad ring_bounds ring_bounds_bad \
 	  scan_shift scan_shift_bad lp_xprop || status=1; \
 	$(MAKE) --no-print-directory xprop_bad CHECK_SIM_DIR=$(LP_DIR)/scansim || status=1; \
 	exit $$status
@@ -83,7 +83,7 @@ lp_repair_planted: lp_layout
 
 # The abstract must repeat the base's outline and pin shapes, so that the chip's floorplan
 # takes either layout.
-LP_SAME_ABSTRACT := $(HANDOFF_DIR)/cbus.lef
+LP_SAME_ABSTRACT := $(ECO2_ABSTRACT)
 
 lp_handoff: lp_layout $(LP_SAME_ABSTRACT)
 	$(LP_MAKE) handoff HANDOFF_SAME_ABSTRACT=$(LP_SAME_ABSTRACT)
@@ -113,7 +113,7 @@ lp_bench_bad: $(LP_DESIGN)
 LP_EDGES_DIR := $(LP_DIR)/edges
 .PHONY: lp_macro_edges macro_edges_bad
 lp_macro_edges: $(LP_DESIGN) $(KIT_SRAM_LIBS)
-	$(MAKE) --no-print-directory sim-edges EDGES_DESIGN=$(ECO1_DESIGN) EDGES_DIR=$(LP_EDGES_DIR)/release_1_1 SIM_THREADS=4
+	$(MAKE) --no-print-directory sim-edges EDGES_DESIGN=$(ECO2_DESIGN) EDGES_DIR=$(LP_EDGES_DIR)/release_1_1 SIM_THREADS=4
 	$(MAKE) --no-print-directory sim-edges EDGES_DESIGN=$(LP_DESIGN) EDGES_DIR=$(LP_EDGES_DIR)/low_power SIM_THREADS=4
 	python3 scripts/macro_edges.py $(KIT_SRAM_LIBS:%=--liberty %) --copy "Release 1.1" $(LP_EDGES_DIR)/release_1_1 \
 	  --copy "Low power" $(LP_EDGES_DIR)/low_power --seeds 1 2 3 --text $(LP_EDGES_DIR)/table.txt --rst $(LP_EDGES_DIR)/table.rst
@@ -154,17 +154,17 @@ define lp_bank_proof_sources
 	mkdir -p $(1)/src
 	cp -r $(LP_SRC)/rtl $(1)/src/
 	$(if $(2),patch -s -p1 -d $(1)/src --no-backup-if-mismatch < $(2))
-	cp $(addprefix $(ECO1_SRC)/rtl/,$(LP_PROOF_KEEP)) $(1)/src/rtl/
+	cp $(addprefix $(ECO2_SRC)/rtl/,$(LP_PROOF_KEEP)) $(1)/src/rtl/
 	rm -rf $(1)/ref
 	mkdir -p $(1)/ref
-	cp -r $(ECO1_SRC)/rtl $(1)/ref/
+	cp -r $(ECO2_SRC)/rtl $(1)/ref/
 	patch -s -p1 -d $(1)/ref --no-backup-if-mismatch < lp/proof/pull_bus.patch
 	$(MAKE) --no-print-directory synth SYN_DIR=$(1)/syn RTL="$(call lp_proof_rtl,$(1))"
 endef
 
 define lp_bank_proof_run
 	$(MAKE) --no-print-directory equiv SYN_DIR=$(1)/syn RTL="$(call lp_proof_rtl,$(1))" \
-	  EQUIV_REF_RTL="$(patsubst $(ECO1_SRC)/%,$(1)/ref/%,$(ECO1_RTL))" EQUIV_NETLIST=$(1)/syn/cbus.v EQUIV_GATES=enables
+	  EQUIV_REF_RTL="$(patsubst $(ECO2_SRC)/%,$(1)/ref/%,$(ECO2_RTL))" EQUIV_NETLIST=$(1)/syn/cbus.v EQUIV_GATES=enables
 endef
 
 .PHONY: lp_bank_proof lp_bank_proof_bad
@@ -191,7 +191,7 @@ LP_ACTIVITY_MONITOR := tests/register_loads.sv tests/bank_activity.sv
 LP_BANK_GATES := 56
 .PHONY: lp_bank_activity lp_bank_activity_bad
 lp_bank_activity: $(LP_DESIGN)
-	$(MAKE) --no-print-directory sim-monitor MONITOR_DESIGN=$(ECO1_DESIGN) MONITOR_DIR=$(LP_ACTIVITY_DIR)/release_1_1 \
+	$(MAKE) --no-print-directory sim-monitor MONITOR_DESIGN=$(ECO2_DESIGN) MONITOR_DIR=$(LP_ACTIVITY_DIR)/release_1_1 \
 	  MONITOR_FILES="$(LP_ACTIVITY_MONITOR)" MONITOR_TOPS=bank_activity MONITOR_RUNS="$(LP_ACTIVITY_RUNS)" SIM_THREADS=4
 	$(MAKE) --no-print-directory sim-monitor MONITOR_DESIGN=$(LP_DESIGN) MONITOR_DIR=$(LP_ACTIVITY_DIR)/low_power \
 	  MONITOR_FILES="$(LP_ACTIVITY_MONITOR) tests/bank_gate_activity.sv" MONITOR_TOPS=bank_activity \

@@ -1,5 +1,5 @@
 include = ["signoff/cbus_compact.limits.toml", "signoff/cbus_common.toml"]
-design = "build/eco1/src/design.json"
+design = "build/eco2/src/design.json"
 
 # The compact derivative lays out release 1.1's function (ECO 1's patched sources and their
 # synthesis) in a slot 20% smaller than the base's. Its limits are the base's with the die
@@ -14,6 +14,6 @@ name = "shift"
 sdc = ["constraints/cbus_shift.sdc"]
 
 [files]
-synth = "build/eco1/syn/cbus.v"
+synth = "build/eco2/syn/cbus.v"
 def = "build/compact/pnr/cbus_final.def"
 gds = "build/compact/pnr/cbus_final.gds"
