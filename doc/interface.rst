@@ -46,7 +46,10 @@ Input                    Logic reached in the arrival cycle
 ``push_ready[8b+e]``     with bus b's registered engine select, the load enable of ``push_valid[b]``,
                          the clock gate enables of bus b's other output registers, the bus's burst
                          state, and the pops of the skid and index FIFO of the target on the bus,
-                         which at the last word of a failed burst also set the target's bit of ERR
+                         which at the last word of a failed burst also set the target's bit of ERR.
+                         When bus b chooses first, it also selects the other bus's target, and
+                         through it that bus's output registers, burst state, the round-robin
+                         pointer and the pops of the target that the other bus starts
 =======================  =============================================================================
 
 Engine e uses bit e of each per-engine vector, ``cmd_data[64e+63:64e]`` and
@@ -444,7 +447,9 @@ targets in one cycle, and the next burst on a bus follows the last word of the
 previous one without an idle cycle. When the word of one bus did not move in
 the previous cycle and that of the other did, the other bus chooses first, so
 that an engine that is not ready does not hold a target back from the bus that
-is moving.
+is moving. A bus whose word does not move in a cycle starts no burst in that
+cycle, and a complete burst that it would have chosen starts on the other bus
+in that cycle if that bus is free.
 
 Targets are served round-robin. While ``push_ready`` is high, a target whose
 oldest burst is complete starts it after at most three bursts of other
