@@ -360,25 +360,38 @@ which it takes a read command to the edge from which it drives the first
 word. For single-word reads at one per target cycle, an index FIFO entry is
 held for the following target cycles, counted from the dispatch edge:
 
-==========================================================  =============
-Step                                                        Target cycles
-==========================================================  =============
-command register to the coprocessor                         1
-coprocessor read latency                                    L
-push capture register                                       1
-push buffer write                                           1
-core-side read, skid and push output register (3 core)      1.5 at most
-release seen by the next dispatch edge                      0.5 at most
-**Total**                                                   **L + 5**
-==========================================================  =============
+==========================================================  ===================  ===================
+Step                                                        ``clk_half``         ``clk_qtr``
+==========================================================  ===================  ===================
+command register to the coprocessor                         1                    1
+coprocessor read latency                                    L                    L
+push capture register                                       1                    1
+push buffer write                                           1                    1
+core-side read, skid and push output register (3 core)      1.5                  0.75
+wait for a push bus (1 core at most)                        0.5 at most          0.25 at most
+release seen by the next dispatch edge                      0.5, or 1 after a    0.25, or 1 after a
+                                                            wait                 wait
+**Total**                                                   **L + 5 or L + 6**   **L + 4 or L + 5**
+==========================================================  ===================  ===================
 
-With one dispatch per target cycle, L + 5 entries are in use, so 16 entries
-keep full rate for L + 5 <= 16, that is up to L = 11 target cycles (264 ns on
-``clk_half``). A longer latency lowers the read rate to 16 / (L + 5) commands
-per target cycle. Any stage added to the push path lowers the limit by one.
-On ``clk_qtr`` the three core cycles take 0.75 of a target cycle, and the
-total is the same. Bursts longer than one word hold an entry for more cycles
-but need fewer entries, since a target pushes one word per cycle.
+An entry released at a dispatch edge is used again only at the next one, so
+a wait for a bus holds the entry for a whole target cycle more. A target alone
+never waits. It then has L + 5 entries in use on ``clk_half``, so 16 entries
+keep full rate up to L = 11 (264 ns), and a longer latency lowers the read
+rate to 16 / (L + 5) reads per target cycle. Hash alone has L + 4 in use and
+keeps full rate up to L = 12 (576 ns), with 16 / (L + 4) beyond.
+
+With all four targets busy, the three half-rate targets complete bursts on
+the same ``clk_half`` edge, every other time together with hash, and the two
+buses start them over two core cycles. The half-rate targets then keep full
+rate up to L = 10 (240 ns), and beyond it their rate is about 16 / (L + 5.5),
+which is 0.97 at L = 11, so the block carries about 1.70 commands and pushed
+words per core cycle instead of 1.75. Hash keeps full rate up to L = 11
+(528 ns), and beyond it takes between 16 / (L + 5) and 16 / (L + 4).
+
+Any stage added to the push path lowers each limit by one. Bursts longer than
+one word hold an entry for more cycles but need fewer entries, since a target
+pushes one word per cycle.
 
 Push and pull buffers
 ~~~~~~~~~~~~~~~~~~~~~
