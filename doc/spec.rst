@@ -54,7 +54,7 @@ The parameters are held in ``cbus_pkg``.
 =================  =====  ==========================================================
 Parameter          Value  Meaning
 =================  =====  ==========================================================
-CQ_DEPTH           14     command queue entries per target, any value from 12 to 24
+CQ_DEPTH           12     command queue entries per target, any value from 12 to 24
 PULL_LIST_DEPTH    16     pull list entries, shared by all targets
 IDX_DEPTH          16     index FIFO entries per target
 CMD_CREDITS        8      coprocessor command credits held after reset, per target
@@ -65,11 +65,14 @@ PUSH_WORDS         256    push buffer words per target
 
 ``CQ_DEPTH`` was 16 for the first synthesis and is set in the range 12 to 24
 to bring the placed instance count nearest 34,000. Each queue entry costs
-about 900 placed instances. At 14 the placed count is 30,747 before the clock
-tree, and the tree, port buffers and repair are expected to add about 2,900,
-which gives about 33,600. At 15 the estimate is about 34,600, so 14 is chosen.
-It is the only size chosen for area. Every other size follows from the rates
-and latencies below.
+about 900 placed instances. At 14 the placed count was 30,747 before the clock
+tree (place_depth14), but the tree, port buffers and repair added 6,263
+instead of the 2,900 expected, so the first routed layout had 37,010 by the
+flow's count (route_depth14). The depth was therefore set to 12, the least
+that the range allows. Its routed layout has 35,671 by the same count
+(route_depth12), and sign-off counts 35,884 placed cells once every port has a
+buffer (route_ports). It is the only size chosen for area. Every other size
+follows from the rates and latencies below.
 
 
 Command path
