@@ -426,9 +426,10 @@ credits sustain one word per target cycle for c <= 3.
 Command queue
 ~~~~~~~~~~~~~
 
-A queue credit returns one cycle after its pop, and a command granted in cycle
-1 can be dispatched from cycle 4. A half-rate target drains one entry every
-two cycles, so three entries would keep it busy. The queue depth of 12 to 24
+An entry freed by a dispatch can be granted from the first core cycle of that
+command's ``T_cmd_valid``, and a command granted in cycle 1 can be dispatched
+from cycle 4. A half-rate target drains one entry every two cycles, so three
+entries would keep it busy. The queue depth of 12 to 24
 entries absorbs bursts of commands from all eight engines, and its exact value
 is set for area.
 
