@@ -557,7 +557,7 @@ write to the same register returns the written data, also back to back.
 Address     Name       Access  Content
 ==========  =========  ======  =====================================================================
 0x00        ID         RO      0x43425553
-0x01        CTRL       RW      bit 0 enables the event counters (0 after reset, 1 in release 1.0), writing 1 to bit 1 clears every counter, bit 1 reads 0
+0x01        CTRL       RW      bit 0 enables the event counters (0 after reset, 1 in release 1.0), writing 1 to bit 1 clears every counter, bits 31:1 read 0
 0x02        SCRATCH    RW      32 bits without function, 0 after reset
 0x03        PARAM      RO      bits 7:0 ``CQ_DEPTH``, 15:8 pull list depth (16), 23:16 index FIFO depth (16), 31:24 command credits (8)
 0x04        ERR        RW1C    bit t is set when a failed burst of target t is loaded on a push bus, writing 1 clears it, and a new error wins over the clear
