@@ -435,7 +435,8 @@ the two push buses. For word i of a burst, bus b shows:
 A word moves at a rising edge at which ``push_valid[b]`` and
 ``push_ready[8b + push_engine]`` are both high. Bus b ignores the other bits
 of ``push_ready``. While ``push_valid[b]`` is high and the word has not moved,
-every field of bus b is held.
+every field of bus b is held. Outside a core reset, ``push_last`` and
+``push_err`` have meaning only while ``push_valid`` is high.
 
 A burst is offered to the buses only when the coprocessor has pushed all of
 its words. It then stays on one bus, in word order, with no word of another
