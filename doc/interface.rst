@@ -454,7 +454,11 @@ in that cycle if that bus is free.
 
 Targets are served round-robin. While ``push_ready`` is high, a target whose
 oldest burst is complete starts it after at most three bursts of other
-targets have started.
+targets have started, counted from the third rising edge of ``clk_core``
+after the rising edge of the target's clock that follows the one at which the
+block takes the burst's last word, and not before the ``clk_core`` edge after
+the one at which the last word of the target's previous burst is loaded. A
+burst starts at the edge at which its first word is loaded on a bus.
 
 Bursts can complete in any order, including two bursts of one engine and one
 target that use different buses. An engine tracks its reads by ``push_xfer``,
