@@ -450,7 +450,8 @@ the previous cycle and that of the other did, the other bus chooses first, so
 that an engine that is not ready does not hold a target back from the bus that
 is moving. A bus whose word does not move in a cycle starts no burst in that
 cycle, and a complete burst that it would have chosen starts on the other bus
-in that cycle if that bus is free.
+in that cycle if that bus is between bursts and its own word moves or it shows
+none.
 
 Targets are served round-robin. While ``push_ready`` is high, a target whose
 oldest burst is complete starts it after at most three bursts of other
