@@ -180,3 +180,136 @@
        for (int b = 0; b < 2; b++) begin
          if (take[b]) begin
            busy[b] <= ~last[b];
+--- a/tb/cbus_tb_tests.svh
++++ b/tb/cbus_tb_tests.svh
+@@ -550,6 +550,13 @@
+ 
+   push_order_case();
+   round_robin_case();
++  for (int shape = 1; shape <= 2; shape++) begin
++    for (int held = 0; held < 2; held++) begin
++      for (int hold = 1; hold <= 4; hold++) begin
++        free_bus_case(shape, held, hold);
++      end
++    end
++  end
+   pull_order_case();
+   error_flag_reuse();
+ endtask
+@@ -599,6 +606,116 @@
+   drain(2000);
+ endtask
+ 
++// A bus whose last word moves must start a complete waiting burst in the next cycle, while the
++// other bus holds its own last word. Engine b reads from qdr b on bus b. In shape 1 both buses end
++// long bursts together and a dram read waits. In shape 2 the moving bus lets go of a single word that
++// it held while the other bus ran a long burst, and the next read of that engine and target waits.
++task automatic free_bus_case(int shape, int held, int hold);
++  command bus_read [2];
++  command waiting;
++  int moving;
++  int waited;
++  int started;
++  logic [1:0] valid_after;
++  string name;
++  moving = 1 - held;
++  if (shape == 1) begin
++    name = "free bus, shape 1 (long bursts end together)";
++  end else begin
++    name = "free bus, shape 2 (a held word leaves as a long burst ends)";
++  end
++  name = $sformatf("%s, bus %0d held its last word for %0d cycle", name, held, hold);
++  if (hold > 1) begin
++    name = {name, "s"};
++  end
++  set_modes(PLAN);
++  knobs::push_ready_pinned[0] = 1'b1;
++  knobs::push_ready_pinned[1] = 1'b1;
++  knobs::push_ready_pin[0] = 2'b00;
++  knobs::push_ready_pin[1] = 2'b00;
++  bus_read[held] = single(held, held, 1'b0, 16, 32'h0000_0700 + 32'(16 * held));
++  if (shape == 1) begin
++    bus_read[moving] = single(moving, moving, 1'b0, 16, 32'h0000_0700 + 32'(16 * moving));
++    waiting = single(2, 2, 1'b0, 1, 32'h0000_0720);
++  end else begin
++    bus_read[moving] = single(moving, moving, 1'b0, 1, 32'h0000_0700 + 32'(16 * moving));
++    waiting = single(moving, moving, 1'b0, 4, 32'h0000_0720);
++  end
++
++  // bus 0 takes the first read while both buses are idle
++  for (int b = 0; b < 2; b++) begin
++    plan(bus_read[b]);
++    waited = 0;
++    while (bus_of(bus_read[b]) < 0 && waited < 300) begin
++      cycles(1);
++      waited++;
++    end
++  end
++  if (bus_of(bus_read[0]) != 0 || bus_of(bus_read[1]) != 1) begin
++    board::fail($sformatf("%s: the reads of engines 0 and 1 went to buses %0d and %0d", name,
++                          bus_of(bus_read[0]), bus_of(bus_read[1])));
++  end
++
++  // the waiting burst completes behind both buses
++  plan(waiting);
++  waited = 0;
++  while (!(waiting.presented && all_produced()) && waited < 300) begin
++    cycles(1);
++    waited++;
++  end
++  cycles(16);
++  #1;
++
++  // run the held bus up to word 14 of its long burst
++  knobs::push_ready_pin[held] = 2'b11;
++  if (shape == 1) begin
++    knobs::push_ready_pin[moving] = 2'b11;
++  end
++  waited = 0;
++  while (!(push_valid[held] === 1'b1 && push_xfer[7*held +: 7] === 7'(bus_read[held].xfer + 7'd14))
++         && waited < 100) begin
++    cycles(1);
++    #1;
++    waited++;
++  end
++
++  // Each step looks at the cycle just begun and sets push_ready for the next one. The held bus shows
++  // its last word for hold cycles, and the moving bus lets its last word go in the first of them.
++  knobs::push_ready_pin[held] = 2'b00;
++  knobs::push_ready_pin[moving] = 2'b11;
++  started = -1;
++  valid_after = 2'bxx;
++  for (int i = 0; i < hold + 8 && started < 0; i++) begin
++    cycles(1);
++    #1;
++    if (i == hold - 1) begin
++      knobs::push_ready_pin[held] = 2'b11;
++    end
++    if (i == 0 && !(push_valid[moving] === 1'b1 && push_last[moving] === 1'b1 && bus_ready(moving) === 1'b1
++                    && push_valid[held] === 1'b1 && push_last[held] === 1'b1 && bus_ready(held) === 1'b0)) begin
++      board::fail($sformatf("%s: the last words were not shown as planned, push_valid %b push_last %b",
++                            name, push_valid, push_last));
++    end
++    if (i == 1) begin
++      valid_after = push_valid;
++    end
++    if (push_valid[moving] === 1'b1 && push_engine[3*moving +: 3] === 3'(waiting.engine)
++        && push_xfer[7*moving +: 7] === waiting.xfer) begin
++      started = i;
++    end
++  end
++  if (started < 0) begin
++    board::fail($sformatf("%s: %s did not start on bus %0d within %0d cycles after its last word moved",
++                          name, waiting.show(), moving, hold + 7));
++  end else if (started != 1) begin
++    board::fail($sformatf("%s: %s started on bus %0d %0d cycles after its last word moved, push_valid %b in the cycle after",
++                          name, waiting.show(), moving, started, valid_after));
++  end
++  knobs::push_ready_pinned[0] = 1'b0;
++  knobs::push_ready_pinned[1] = 1'b0;
++  drain(2000);
++endtask
++
+ // Failed and good bursts pass through every index FIFO entry several times. The coprocessors answer
+ // late enough to keep each FIFO full, so an entry is handed out again while the entries just ahead of
+ // it still wait for their words.
