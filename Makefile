@@ -143,6 +143,7 @@ tree_budget_gates_bad:
 ci:
 	$(MAKE) bench
 	$(MAKE) eco2_ci
+	$(MAKE) eco2_bench_before
 	$(MAKE) grade91_ci
 	$(MAKE) lp_ci
 	$(MAKE) compact_ci

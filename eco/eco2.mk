@@ -44,6 +44,21 @@ eco2_bench: $(ECO2_DESIGN)
 eco2_ci: $(ECO2_DESIGN)
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco2_ci
 
+# The bench must fail on the patched copy with release 1.1's push arbiter put back.
+ECO2_BEFORE_SRC := $(ECO2_DIR)/before/src
+.PHONY: eco2_bench_before
+eco2_bench_before: $(ECO2_DESIGN)
+	rm -rf $(ECO2_BEFORE_SRC)
+	mkdir -p $(ECO2_BEFORE_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/tests $(ECO2_BEFORE_SRC)/
+	cp $(ECO1_SRC)/rtl/cbus_push_arb.sv $(ECO2_BEFORE_SRC)/rtl/
+	python3 scripts/derive_design.py $(ECO2_DESIGN) $(ECO2_SRC) $(ECO2_BEFORE_SRC) $(ECO2_BEFORE_SRC)/design.json
+	! signoff run tests/cases/eco2_arb_before.toml --only bench -j $(THREADS) --out $(BUILD)/signoff/eco2_bench_before \
+	  > $(ECO2_DIR)/before/bench.log 2>&1
+	grep -q '^SIGNOFF FAIL' $(ECO2_DIR)/before/bench.log
+	grep -rq 'free bus, shape' $(BUILD)/signoff/eco2_bench_before
+	@echo "the bench fails on release 1.1's push arbiter"
+
 # first judgement: global placement, before the clock tree
 eco2_place: eco2_synth
 	$(ECO2_MAKE) place_global check_floorplan
