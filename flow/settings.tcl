@@ -247,11 +247,12 @@ set detour_min_spread 150
 set detour_buffer sky130_fd_sc_hd__buf_8
 
 # post-route repair
-# The compact derivative's repair mends only the nets over the slew guard, because with the
-# route stages' 20% margin its first round took 177 nets under that margin and routed 375 nets
-# again, which detoured in the full channels and broke the guard on new ones.
+# The compact derivative's and the low-power layout's repairs mend only the nets over the
+# slew guard. With the route stages' 20% margin the derivative's first round took 177 nets
+# under that margin and routed 375 nets again, and the low-power layout's took 124 and routed
+# 250 again, and in both the new wires broke the guard on other nets.
 set repair_rounds 3
-set repair_slew_margin [expr {$compact ? 0 : $route_slew_margin}]
+set repair_slew_margin [expr {$layout_name in {lp compact} ? 0 : $route_slew_margin}]
 
 # Sign-off's extraction read the 11.0 ns grade's slowest slew 9% above the flow's, 0.776 ns
 # against 0.71 ns on a 0.18 pF wire to a push buffer's address pin. The grade's repair stage
