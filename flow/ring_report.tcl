@@ -19,10 +19,25 @@ proc clock_arrival {pin side} {
   expr {$side eq "late" ? $late : $early}
 }
 
+# distance between the two registers' origins, in um
+proc register_distance {launch capture} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach name [list $launch $capture] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no placed register $name"
+    }
+    lappend points {*}[$inst getLocation]
+  }
+  lassign $points x1 y1 x2 y2
+  expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([$block getDbUnitsPerMicron])}
+}
+
 set report $results/reports/$stage.ring.$corner.txt
 set file [open $report w]
 puts $file "$stage, func mode, $corner corner: ring handshake crossings, clock arrivals from each clock's pin\n"
-puts $file [format "%-12s %10s %10s %10s %10s  %s" crossing "data path" "launch" "capture" "difference" "path"]
+puts $file [format "%-12s %10s %10s %10s %10s %9s  %s" crossing "data path" "launch" "capture" "difference" "distance" "path"]
 foreach {crossing launch capture} {
   request u_ring_node.req u_ring_resp.u_req_sync
   acknowledge u_ring_resp.ack u_ring_node.u_ack_sync
@@ -35,8 +50,9 @@ foreach {crossing launch capture} {
   }
   set launch_clock [clock_arrival [get_pins -of_objects $from -filter "lib_pin_name == CLK"] late]
   set capture_clock [clock_arrival [get_pins -of_objects [$to instance] -filter "lib_pin_name == CLK"] early]
-  puts $file [format "%-12s %10.4f %10.4f %10.4f %10.4f  %s -> %s" $crossing $path_delay $launch_clock \
-    $capture_clock [expr {$launch_clock - $capture_clock}] [get_full_name $from] [get_full_name $to]]
+  set distance [register_distance [get_full_name $from] [get_full_name [$to instance]]]
+  puts $file [format "%-12s %10.4f %10.4f %10.4f %10.4f %9.1f  %s -> %s" $crossing $path_delay $launch_clock \
+    $capture_clock [expr {$launch_clock - $capture_clock}] $distance [get_full_name $from] [get_full_name $to]]
 }
 close $file
 puts "wrote $report"

@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-ROW = re.compile(r"^(request|acknowledge)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\S+ -> \S+)$")
+ROW = re.compile(r"^(request|acknowledge)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(\d+\.\d+)\s+(\S+ -> \S+)$")
 
 
 def check(path, args):
@@ -22,14 +22,15 @@ def check(path, args):
         name = match.group(1)
         if name in crossings:
             return [f"{path}: {name} listed twice"]
-        crossings[name] = [float(match.group(k)) for k in (2, 5)]
+        crossings[name] = [float(match.group(k)) for k in (2, 5, 6)]
     misses = [f"{path}: no {name} crossing" for name in ("request", "acknowledge") if name not in crossings]
     if misses:
         return misses
     total = 0.0
-    for name, (data_path, difference) in crossings.items():
+    for name, (data_path, difference, distance) in crossings.items():
         total += data_path + difference
-        print(f"{path}: {name} data path {data_path:.3f} ns, clock difference {difference:+.3f} ns")
+        print(f"{path}: {name} data path {data_path:.3f} ns, clock difference {difference:+.3f} ns, "
+              f"registers {distance:.1f} um apart")
         if data_path > args.path_limit:
             misses.append(f"{path}: {name} data path {data_path:.3f} ns over {args.path_limit} ns")
         if difference > args.difference_limit:
