@@ -684,8 +684,13 @@ input, are dq and da.
 
 The bound dq + da < 16 ns holds with 3.5 ns of clock tree difference on each
 crossing when the request and acknowledge datapaths are held to 4.0 ns. The
-responder and its synchronizers are therefore placed beside the ring node in
-the west margin.
+functional mode's constraints hold both datapaths to that limit in every
+grade, and timing-driven placement then keeps the responder and its request
+synchronizer beside the ring node's request register and acknowledge
+synchronizer, within 70 um in every layout (run record of ECO 2).
+``make ring_bounds`` reports both crossings of a layout with the clock
+differences and fails where a datapath exceeds 4.0 ns, a difference exceeds
+3.5 ns or the sum reaches 16 ns.
 
 ==============================================================  ===============  ==============================================
 Path                                                            Limit            Reason
