@@ -156,6 +156,9 @@ ci:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Every layout of release
 # 1.1's function with ECO 2 is signed off: the base grade, grade 91, the low-power layout and the
 # compact derivative. The frozen base and ECO 1's metal change are rebuilt from release 1.4.
+# ECO 2's frozen table compares its ports with the frozen design's synthesis.
+eco2_signoff: $(SYNTH_NETLIST)
+
 signoff: $(SYNTH_NETLIST)
 	status=0; \
 	$(MAKE) eco2_signoff || status=1; \
