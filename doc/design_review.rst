@@ -10,8 +10,10 @@ R20 to R24 are the hazards that the checks of ECO 1 found while it was made.
 R25 to R31 were found while speed grade 91 was built, and their figures come
 from layouts of the grade made from the work tree before its release. R32 to
 R38 were found while the low-power layout was built (``runs/lp.rst``), R39
-to R44 while its register banks were gated (``runs/lp_banks.rst``), and R45 to R51
-while the compact derivative was laid out (run record of the compact derivative).
+to R44 while its register banks were gated (``runs/lp_banks.rst``), R45 to R51
+while the compact derivative was laid out (run record of the compact derivative), and R52 to
+R54 in release 1.1's push arbiter and ring constraints and while ECO 2 was laid out (run
+record of ECO 2).
 The last column names the testbench run, by the name that sign-off gives it
 from its arguments (``test=NAME``), or the flow result that covers each
 finding.
@@ -603,6 +605,36 @@ finding.
        sign-off, whose worst setup path runs within the pull engine
        (+1.013 ns).
      - sign-off ``slack`` of ``cbus_compact``
+   * - R52
+     - medium
+     - Both buses show their last words, bus 0's engine is not ready and bus 1's
+       is, and a dram burst has been complete for 11 cycles. Bus 0 chooses first,
+       claims the dram target while its own word does not move, and bus 1 idles
+       in the next cycle. About once per 1,000 reads with stalling engines, a
+       push bus cycle is lost. Data is never lost or reordered.
+     - ECO 2: the bus that chooses first keeps its pick only if its output
+       register loads in that cycle.
+     - ``test=stream`` (free-bus case, 16 cases), which fails on release 1.1's
+       arbiter (``make eco2_bench_before``)
+   * - R53
+     - high
+     - The ring crossings were bounded to one core period, so with clock tree
+       differences dq + da could reach about 31 ns against the 16 ns of the frame
+       delay. A read 7 ring cycles behind a write then returns the data of the
+       entry before the capture with good status.
+     - ECO 2: the request and acknowledge data paths are held to 4.0 ns in the
+       functional constraints, and every layout's crossings are reported with
+       their clock differences.
+     - sign-off ``slack`` of every configuration, ``make ring_bounds``
+   * - R54
+     - medium
+     - With R52's mend in the form ``first_free = ~busy[first_bus] &
+       load[first_bus]``, ``push_ready`` passes the pick's priority search before
+       the index FIFOs, and grade 91's clock tree stage ended at -0.535 ns on
+       ``push_ready[5]`` to ``idx_valid``.
+     - Every result of the picks is formed for both choices of the second bus
+       from registers, and ``first_free`` selects between them last.
+     - sign-off ``slack`` of every configuration
 
 Three points were left to the design, with no fault found in the plan. A
 core-side counter that samples a half-rate credit must count it once, not once
