@@ -120,10 +120,11 @@ set place_density 0.55
 # either side in every legalization. o21ai_0 does the same beside and2_0, and is padded in
 # the legalizations after the clock tree only, because padding it from global placement on
 # moved the whole placement and put 0.3 ns on the latest clock sink. In the compact derivative
-# and2_0 broke npc.2 beside three clkbuf_1 hold buffers, so it is padded there too.
+# and2_0 broke npc.2 beside three clkbuf_1 hold buffers, and in the low-power layout of ECO 2
+# beside an o21ai_1, so it is padded in those two.
 set padded_cells {sky130_fd_sc_hd__conb_1}
 set routed_padded_cells [concat {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0} \
-  [expr {$compact ? {sky130_fd_sc_hd__and2_0} : {}}]]
+  [expr {$layout_name in {lp compact} ? {sky130_fd_sc_hd__and2_0} : {}}]]
 set tie_padding 1
 # Cells stay out of the compact derivative's vertical channels, so no pin access needs their
 # met2 and met4 tracks, which the outline is short of. Its channels keep every track, and the
