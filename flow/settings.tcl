@@ -232,8 +232,8 @@ set clock_pad_passes 3
 set clock_pad_behind_gates [dict get {base 0 grade91 0 lp 1 compact 0} $layout_name]
 
 # global route
-# The rounds stop at the first clean one. ECO 2's low-power layout needed seven, its misses
-# falling 26, 43, 11, 4, 3, 1 over the first six.
+# The rounds stop at the first clean one. ECO 2's low-power layout needed seven, with 26, 43,
+# 11, 4, 3 and 1 misses left after the first six.
 set route_global_rounds 8
 set antenna_iterations 5
 set antenna_ratio_margin 30
