@@ -24,10 +24,30 @@ if {$repair_max_slew ne ""} {
 
 set block [ord::get_db_block]
 lassign [split $signal_layers -] bottom_layer top_layer
+
+# npc spacing
+# Cells padded from this stage on that abut a neighbour are moved by one legalization, and
+# the nets of every cell that moved are routed again.
+set spaced 0
+if {[llength $final_padded_cells]} {
+  set before [net_pins]
+  global_route -start_incremental
+  set_placement_padding -masters [concat $routed_padded_cells $final_padded_cells] \
+    -left $tie_padding -right $tie_padding
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  set spaced [clear_changed_wires $before]
+  puts "repair: $spaced nets routed again for the spacing of $final_padded_cells"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/11_repair.drc.rpt -verbose 1
+  extract_corners 11_repair
+}
 set misses [check_modes 11_repair_before]
 
 # A clean database is handed on as it is, so that the stages after this one are not redone.
-if {[llength $misses] == 0} {
+if {[llength $misses] == 0 && $spaced == 0} {
   puts "repair: no violation in any mode at any corner, database unchanged"
   file copy -force $results/10_route_detail.odb $results/11_repair.odb
   foreach corner $corners {
@@ -45,7 +65,8 @@ for {set round 1} {$round <= $repair_rounds && [llength $misses]} {incr round} {
   repair_design -slew_margin $repair_slew_margin -cap_margin $route_cap_margin
   repair_timing -setup -setup_margin $repair_setup_margin
   repair_timing -hold -hold_margin $repair_hold_margin
-  set_placement_padding -masters $routed_padded_cells -left $tie_padding -right $tie_padding
+  set_placement_padding -masters [concat $routed_padded_cells $final_padded_cells] \
+    -left $tie_padding -right $tie_padding
   detailed_placement
   check_placement -verbose
   global_connect

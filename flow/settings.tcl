@@ -120,11 +120,14 @@ set place_density 0.55
 # either side in every legalization. o21ai_0 does the same beside and2_0, and is padded in
 # the legalizations after the clock tree only, because padding it from global placement on
 # moved the whole placement and put 0.3 ns on the latest clock sink. In the compact derivative
-# and2_0 broke npc.2 beside three clkbuf_1 hold buffers, and in the low-power layout of ECO 2
-# beside an o21ai_1, so it is padded in those two.
+# and2_0 broke npc.2 beside three clkbuf_1 hold buffers, so it is padded there too. In the
+# low-power layout of ECO 2 it broke npc.2 beside an o21ai_1, and padded from the global
+# route on it kept that stage's repair from converging, so there it is padded only in the
+# post-route repair stage, whose legalization moves just the cells that abut.
 set padded_cells {sky130_fd_sc_hd__conb_1}
 set routed_padded_cells [concat {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0} \
-  [expr {$layout_name in {lp compact} ? {sky130_fd_sc_hd__and2_0} : {}}]]
+  [expr {$compact ? {sky130_fd_sc_hd__and2_0} : {}}]]
+set final_padded_cells [expr {$layout_name eq "lp" ? {sky130_fd_sc_hd__and2_0} : {}}]
 set tie_padding 1
 # Cells stay out of the compact derivative's vertical channels, so no pin access needs their
 # met2 and met4 tracks, which the outline is short of. Its channels keep every track, and the
@@ -232,9 +235,7 @@ set clock_pad_passes 3
 set clock_pad_behind_gates [dict get {base 0 grade91 0 lp 1 compact 0} $layout_name]
 
 # global route
-# The rounds stop at the first clean one. ECO 2's low-power layout needed seven, with 26, 43,
-# 11, 4, 3 and 1 misses left after the first six.
-set route_global_rounds 8
+set route_global_rounds 6
 set antenna_iterations 5
 set antenna_ratio_margin 30
 
