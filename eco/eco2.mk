@@ -99,7 +99,9 @@ eco2_handoff: eco2_layout
 # layouts repeat.
 ECO2_ABSTRACT := $(ECO2_DIR)/handoff/cbus.lef
 
-ifneq ($(HANDOFF_DIR),$(ECO2_DIR)/handoff)
+# Only the top level builds it, since the inner make of another layout would hand its own
+# period and layout name on to this layout's stages.
+ifeq ($(MAKELEVEL),0)
 $(ECO2_ABSTRACT): FORCE
 	$(ECO2_MAKE) $@
 endif
