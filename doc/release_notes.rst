@@ -4,20 +4,36 @@ Release notes
 Release 1.5
 -----------
 
-Release 1.5 adds the compact derivative, release 1.1's function laid out at 12.0 ns in the
-slot of the next chip floorplan, a 1.6:1 die of at most 4,071,000 um2 (80% of the base's),
-with every interface on the base's edges and in its order. The base, ECO 1, grade 91 and the
-low-power layout are those of release 1.4, their settings and layouts are unchanged, and their
-rows of ``runs/signoff.csv`` stay as they were. The derivative is signed off with
-``signoff/cbus_compact.toml``. The clean-checkout release run of all five configurations has
-not been made yet, and the README names the commit and runs that its figures come from.
+Release 1.5 carries ECO 2 in every layout of release 1.1's function and adds the compact
+derivative. ECO 2 mends two faults. A push bus that frees while its partner holds a word no
+longer idles for a cycle when a complete burst waits, and the ring handshake's request and
+acknowledge data paths are held to the 4.0 ns that the frame delay needs. The base grade,
+grade 91 and the low-power layout are laid out again from ECO 2's copy of the sources with
+the settings of release 1.4, and the compact derivative lays out the same copy at 12.0 ns in
+the slot of the next chip floorplan, a 1.6:1 die of at most 4,071,000 um2 (80% of the base's),
+with every interface on the base's edges and in its order. The frozen base and ECO 1's metal
+change are those of release 1.4 and are rebuilt from its commit. The clean-checkout release
+run has not been made yet, and the README names the commit and runs that its figures come
+from.
 
 Changes
 ~~~~~~~
 
+* ``eco/eco2.patch``, applied to ECO 1's copy, changes the push arbiter and adds the stream
+  test's free-bus case. ``eco/eco2.mk`` builds the copy, its synthesis and the base grade's
+  layout in ``build/eco2/``, and ``signoff/cbus_eco2.toml`` signs that layout off. Grade 91,
+  the low-power layout and the compact derivative take ECO 2's copy.
+* ``constraints/cbus_func.sdc`` holds the ring node's request register to the responder's
+  request synchronizer, and the responder's acknowledge register to the ring node's
+  acknowledge synchronizer, to 4.0 ns of data path. ``make ring_bounds`` reports both
+  crossings of a layout with their clock differences, in every layout's own checks.
+* The clock tree stage runs the electrical repair again after the setup repair, and the
+  low-power layout's post-route repair mends only the nets over its slew guard.
+* ``make signoff`` signs off the four layouts of ECO 2's copy, and ``make ci`` runs the flow's
+  share on the base grade's layout of that copy.
 * ``signoff/cbus_compact.limits.toml`` holds the base's limits with the die goal of the slot,
   and ``signoff/cbus_compact.toml`` includes it with the common settings.
-* ``compact/compact.mk`` lays out ECO 1's synthesis with the base's stages in
+* ``compact/compact.mk`` lays out ECO 2's synthesis with the base's stages in
   ``build/compact/``, and ``flow/settings.tcl`` keys the derivative's settings by the layout
   name ``compact``: the slot, columns of their own for each macro row, push buffers level with
   the pull buffers, pair gaps without rows, scan pins between the rows, the clock line 30 um
@@ -38,6 +54,14 @@ New targets
 ============================ ===============================================================
 Target                       Action
 ============================ ===============================================================
+``eco2_sources``             ECO 2's copy of the sources
+``eco2_layout``              the base grade's layout of that copy, GDS and pictures
+``eco2_checks``              the own checks on that layout and netlist, with their bad inputs
+``eco2_signoff``             its sign-off and own checks
+``eco2_handoff``             its hand-off views and their check
+``eco2_bench_before``        the bench on ECO 2's copy with release 1.1's push arbiter, which
+                             must fail
+``ring_bounds``              the ring handshake's crossings of a layout against their bounds
 ``compact_place``            the derivative through global placement, and its floorplan check
 ``compact_channels``         the first global route of the derivative's clock tree database,
                              and its channel budget
@@ -55,8 +79,12 @@ Known limits
 
 Those of release 1.4 stand. In addition:
 
-* Global routing of the derivative leaves 435 routing cell edges short of tracks, which
-  detailed routing resolves. The channels beside row B carry 71% of their tracks.
+* ``push_ready`` now also selects the other bus's pick, and the base grade's setup slack fell
+  from +1.029 ns to +0.640 ns and grade 91's from +0.360 ns to +0.228 ns (review row R54).
+* The latest clock sink of the compact derivative is 0.009 ns inside the 3.5 ns limit, and the
+  base grade's 0.058 ns, at the slow corner.
+* Global routing of the derivative leaves 977 routing cell edges short of tracks, which
+  detailed routing resolves.
 * The derivative's hand-off check times in sign-off's timer, since the standalone timer picks
   another reference register for ``clk_half`` (review row R49).
 * The derivative has 16 spare groups with 315 gates.
@@ -67,9 +95,12 @@ Rebuilding
 From a clean checkout of the release 1.5 commit::
 
     make signoff THREADS=8 SIGNOFF_ARGS=--record
-    make eco1_handoff grade91_handoff grade91_handoff_bad lp_handoff lp_handoff_bad THREADS=8
-    make compact_handoff compact_handoff_bad THREADS=8
-    make repair_planted grade91_repair_planted lp_repair_planted compact_repair_planted THREADS=8
+    make eco2_handoff eco2_handoff_bad grade91_handoff grade91_handoff_bad THREADS=8
+    make lp_handoff lp_handoff_bad compact_handoff compact_handoff_bad THREADS=8
+    make eco2_repair_planted grade91_repair_planted lp_repair_planted compact_repair_planted THREADS=8
+
+The frozen base and ECO 1's metal change (``make signoff`` of release 1.4, ``eco/eco1.mk``)
+are rebuilt from a checkout of release 1.4.
 
 Sign-off's lock check wants every locked limits file, and since release 1.5 that includes
 ``signoff/cbus_compact.limits.toml``, which the checkouts of releases 1.0 to 1.4 lack. To
