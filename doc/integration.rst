@@ -8,15 +8,15 @@ coprocessors along the south edge and the register ring on the west edge, and
 at the ports is given in the Interface document and the structure in the
 Specification.
 
-Release 1.1 is the base layout with spare cells and one functional change,
-ECO 1, made in metal on it. Unless a table or paragraph names another run, the
-figures are flow figures of the layout of ECO 1 at ``f26ac50``, built by
-``make eco1`` on the base of ``7f25626``, which is the database of the release 1.1 hand-off views. Positions are read
-from its DEF (``build/eco1/pnr/cbus_eco1.def``), and clock figures from the
-reports that ``make eco1`` writes to ``build/eco1/pnr/reports``. ECO 1 moves no
-cell and no pin and keeps the wiring of every clock net, so the pins, macros,
-keep-outs, supply straps and outline are those of the base layout, and the
-``PINS`` section and macro placements of the two DEF files are the same. The
+Every layout carries release 1.1's function with ECO 2. Unless a table or
+paragraph names another run, the figures are flow figures of the base grade's
+layout of ECO 2 at ``9cc0f9e``, built by ``make eco2_layout``, which is the
+database of its hand-off views. Positions are read from its DEF
+(``build/eco2/pnr/cbus_final.def``), and clock figures from the reports that
+the flow writes to ``build/eco2/pnr/reports``. Its pins, macros, keep-outs,
+supply straps and outline are those of release 1.1, placed by the same scripts,
+and the hand-off checks hold grade 91's, the low-power layout's and the compact
+derivative's pins to them. The
 slow corner is ss, 1.60 V, 100 C and the fast corner ff, 1.95 V, -40 C.
 
 
@@ -152,10 +152,10 @@ root inverter of its tree and the divider gates of ``clk_half`` and
 ``clk_qtr`` sit beside the pin. ``clk_ring`` (50.0 ns, asynchronous) enters on
 the west edge at y = 1031.22 um. The chip drives both pins from its clock tree.
 The flow's constraints assume a clkbuf_8 at both pins, and the latencies
-below include its delay at ``clk_core``, which is 0.127 ns early and 0.140 ns
-late at the slow corner and 0.056 ns early and 0.062 ns late at the fast
-corner (``cbus_eco1.setup.func_slow.txt`` and ``cbus_eco1.setup.func_fast.txt``
-of ``make eco1``).
+below include its delay at ``clk_core``, which is 0.124 ns early and 0.137 ns
+late at the slow corner and 0.055 ns early and 0.060 ns late at the fast
+corner (``cbus_final.hold.func_slow.txt``, ``cbus_final.setup.func_slow.txt`` and
+their fast twins).
 
 The insertion delay is measured from the ``clk_core`` pin to every flop and
 macro clock pin, with the derates, on the routed layout with extracted
@@ -168,21 +168,21 @@ The limit is 3.5 ns at both corners.
 ========  =====  ======  =============  =============
 Domain    Sinks  Corner  func           shift
 ========  =====  ======  =============  =============
-clk_core  7363   slow    2.720, 3.372   2.720, 3.372
-clk_half  790    slow    2.693, 3.325   2.693, 3.325
-clk_qtr   264    slow    2.667, 3.380   2.667, 3.380
-clk_ring  296    slow    1.128, 1.305   2.839, 3.196
-clk_core  7363   fast    1.021, 1.298   1.021, 1.298
-clk_half  790    fast    1.003, 1.257   1.003, 1.257
-clk_qtr   264    fast    1.011, 1.267   1.011, 1.267
-clk_ring  296    fast    0.416, 0.491   1.083, 1.228
+clk_core  7363   slow    2.639, 3.442   2.639, 3.442
+clk_half  790    slow    2.578, 3.332   2.578, 3.332
+clk_qtr   264    slow    2.515, 3.256   2.515, 3.256
+clk_ring  296    slow    1.361, 1.542   2.552, 2.858
+clk_core  7363   fast    1.001, 1.314   1.001, 1.314
+clk_half  790    fast    0.953, 1.263   0.953, 1.263
+clk_qtr   264    fast    0.954, 1.234   0.954, 1.234
+clk_ring  296    fast    0.503, 0.576   0.985, 1.108
 ========  =====  ======  =============  =============
 
-The figures are read from ``reports/cbus_eco1.clocks.slow.txt``,
-``cbus_eco1.clocks.fast.txt``, ``cbus_eco1.clocks_shift.slow.txt`` and
-``cbus_eco1.clocks_shift.fast.txt`` of ``make eco1``, which also name the
-latest sink of each domain. The late arrivals of one domain spread over at
-most 0.432 ns (``clk_qtr``, slow). The chip balances the engines' clock at the
+The figures are read from ``reports/cbus_final.clocks.slow.txt``,
+``cbus_final.clocks.fast.txt``, ``cbus_final.clocks_shift.slow.txt`` and
+``cbus_final.clocks_shift.fast.txt``, which also name the latest sink of each
+domain. The late arrivals of one domain spread over at most 0.525 ns
+(``clk_core``, slow). The chip balances the engines' clock at the
 north edge against these latencies, and the hand-off SDC of each corner
 states the arrival at the register that its port delays refer to.
 
@@ -194,16 +194,16 @@ worst skew of each group of pairs in ns, against a limit of 0.6 ns.
 ====================  ======  ==========  ==========  ===========  ===========
 Pairs                 Count   func, slow  func, fast  shift, slow  shift, fast
 ====================  ======  ==========  ==========  ===========  ===========
-clk_core, clk_core    117103  0.247       0.115       0.247        0.115
-clk_half, clk_half    9349    -0.269      0.120       -0.269       0.120
-clk_qtr, clk_qtr      3117    -0.378      -0.123      -0.378       -0.123
-clk_ring, clk_ring    1744    0.054       0.030       0.054        0.030
-clk_core to clk_half  39123   -0.257      -0.130      -0.257       -0.130
-clk_half to clk_core  1568    0.196       0.117       0.196        0.117
-clk_core to clk_qtr   14234   -0.296      -0.119      -0.296       -0.119
-clk_qtr to clk_core   456     0.284       0.123       0.284        0.123
-clk_ring to clk_core  5468    not timed   not timed   -0.065       -0.037
-clk_core to clk_ring  69      not timed   not timed   0.063        0.035
+clk_core, clk_core    119259  -0.500      -0.174      -0.500       -0.174
+clk_half, clk_half    9289    -0.394      -0.170      -0.394       -0.170
+clk_qtr, clk_qtr      2957    -0.429      -0.153      -0.429       -0.153
+clk_ring, clk_ring    1745    -0.035      -0.018      -0.035       -0.018
+clk_core to clk_half  42702   0.377       -0.148      0.377        -0.148
+clk_half to clk_core  1568    -0.318      -0.103      -0.318       -0.103
+clk_core to clk_qtr   14234   0.314       -0.142      0.314        -0.142
+clk_qtr to clk_core   556     0.295       0.144       0.295        0.144
+clk_ring to clk_core  5468    not timed   not timed   0.177        0.080
+clk_core to clk_ring  69      not timed   not timed   -0.160       -0.067
 ====================  ======  ==========  ==========  ===========  ===========
 
 No register pair joins ``clk_half`` and ``clk_qtr``. The ring pairs are timed
@@ -361,15 +361,14 @@ met4 straps, and the met4 straps join met5. Each macro keeps its supplies on
 its own met4 ring, which is joined by vias from the met5 straps above it.
 
 Static IR drop is held to 3% per rail, with 5 mW assumed for each of the
-eight macros. The sign-off run of ECO 1 (``signoff/cbus_eco1.toml``) measured
+eight macros. The sign-off run of ECO 2's base grade (``signoff/cbus_eco2.toml``) measured
 0.061% (1.10 mV) on ``VGND`` and 0.060% (1.09 mV) on ``VPWR``, both at a pull
 buffer, with the supply fed at all met5 pin shapes, since no bump positions
 are given. The figure is an estimate and shows little, because every strap is
 taken as an ideal source along its whole length. The drops of the block and of
 the chip grid add, so the chip must keep its drop up to the block straps
-within the rest of the 3%, about 2.9%. The same run measured 97.6 mW at the
-typical corner with the activity of the sustained workload of the ECO's
-testbench.
+within the rest of the 3%, about 2.9%. The same run measured 97.2 mW at the
+typical corner with the activity of the sustained workload of the testbench.
 
 
 Test mode
@@ -420,20 +419,19 @@ after its last ``clk_qtr`` flop. The longest chain has 560 flops, so a load
 takes 560 shift cycles, 22.4 us at 40 ns.
 
 The chains are stitched by location after placement, so their order is known
-only from the layout. ``make final`` writes it to
-``build/pnr/7_scan_stitch.chains``, one line a member in scan order, with the
-chain, the domain (or ``lockup``) and the instance name. ECO 1 moves no flop
-and leaves the chains as the base stitched them, so release 1.1 uses the
-base's listing, and the table above is counted from it.
+only from the layout. ``make eco2_layout`` writes it to
+``build/eco2/pnr/7_scan_stitch.chains``, one line a member in scan order, with
+the chain, the domain (or ``lockup``) and the instance name, and the table
+above is counted from it.
 
 
 Hand-off views
 --------------
 
-``make eco1_handoff`` writes the views of release 1.1 to ``build/eco1/handoff``
-from the database of ECO 1 and then checks that they agree
-(``scripts/check_handoff.py``). It runs the rules of ``make handoff`` with
-``cbus_eco1`` in place of ``cbus_final``. The check compares the LEF pins with
+``make eco2_handoff`` writes the views of the base grade to ``build/eco2/handoff``
+from ECO 2's final layout (``build/eco2/pnr/cbus_final.*``) and then checks
+that they agree (``scripts/check_handoff.py``). It runs the rules of ``make
+handoff`` in ECO 2's folders. The check compares the LEF pins with
 the DEF, requires the fast model to be faster than the slow one, times each
 hand-off SDC in a fresh timer session against the flow constraints of its
 mode, holds all coprocessor pins of both models to ``clk_core``, and times
@@ -452,12 +450,12 @@ port's delay and a model with a port timed against ``clk_half``.
    * - ``cbus.gds``
      - merged layout with the kit's cell and SRAM layouts, and the pin shapes
        of met1 to met5 also on the drawing datatype
-     - copy of ``cbus_eco1.gds`` of ``make eco1`` (``flow/gds.py``)
+     - copy of ``cbus_final.gds`` (``flow/gds.py``)
    * - ``cbus.lef``
      - abstract with 1,494 pins, obstructions on li1 and met1 to met4 over the
        whole die, and the met5 straps as pins
      - ``flow/handoff.tcl``, abstract view, in the router from
-       ``cbus_eco1.odb`` without its met5 wires
+       ``cbus_final.odb`` without its met5 wires
    * - ``cbus_slow.lib``, ``cbus_fast.lib``
      - timing model of the functional mode at each corner, with arcs against
        ``clk_core`` and ``clk_ring``
@@ -466,11 +464,10 @@ port's delay and a model with a port timed against ``clk_half``.
        cell on the clock pins
    * - ``cbus.v``
      - routed netlist, without supply pins, taps or fill
-     - copy of ``cbus_eco1.v`` of ``make eco1``
+     - copy of ``cbus_final.v``
    * - ``cbus_slow.spef``, ``cbus_fast.spef``
      - extracted parasitics with the kit's max and min rules
-     - copies of ``cbus_eco1.slow.spef`` and ``cbus_eco1.fast.spef`` of
-       ``make eco1``
+     - copies of ``cbus_final.slow.spef`` and ``cbus_final.fast.spef``
    * - ``cbus_func_slow.sdc``, ``cbus_func_fast.sdc``, ``cbus_shift_slow.sdc``,
        ``cbus_shift_fast.sdc``
      - constraints of each mode at each corner, with port delays referred to a
@@ -481,24 +478,26 @@ port's delay and a model with a port timed against ``clk_half``.
    * - ``cbus_clocks_slow.txt``, ``cbus_clocks_fast.txt``
      - skew report of the functional mode, with the insertion delay per domain
        and the skew on each pair of domains
-     - copies of ``reports/cbus_eco1.clocks.slow.txt`` and
-       ``cbus_eco1.clocks.fast.txt`` of ``make eco1``
+     - copies of ``reports/cbus_final.clocks.slow.txt`` and
+       ``cbus_final.clocks.fast.txt``
    * - ``cbus_clocks_shift_slow.txt``, ``cbus_clocks_shift_fast.txt``
      - the same report for the shift mode, with the ring pairs
-     - copies of ``reports/cbus_eco1.clocks_shift.slow.txt`` and
-       ``cbus_eco1.clocks_shift.fast.txt`` of ``make eco1``
+     - copies of ``reports/cbus_final.clocks_shift.slow.txt`` and
+       ``cbus_final.clocks_shift.fast.txt``
    * - ``cbus_scan_chains.txt``
      - the scan chains in shift order (see Test mode)
-     - copy of the base's ``build/pnr/7_scan_stitch.chains`` of ``make final``
+     - copy of ``build/eco2/pnr/7_scan_stitch.chains``
 
 The models cover the functional mode only. Shift-mode timing at the chip uses
 the shift SDC files with the netlist and SPEF. The netlist lacks supply pins
 and physical cells, so a chip LVS must take the block from its GDS.
 
-``make handoff`` still builds the views of the base layout, without ECO 1, from
-``build/pnr/cbus_final.*`` to ``build/handoff`` with the same check. They are
-not the views of release 1.1. Release 1.0 was handed off from the layout of
-``919867a``, and the Release notes, section Release 1.0, still describe it.
+``make handoff`` still builds the views of the frozen base layout, without ECO 1
+or ECO 2, from ``build/pnr/cbus_final.*`` to ``build/handoff`` with the same
+check. Release 1.1 was handed off from ECO 1's layout (``make eco1_handoff``,
+rebuilt from release 1.4's commit) and release 1.0 from the layout of
+``919867a``. The figures of the sections below name the layouts and runs they
+come from, and those of ECO 2's layouts are in its run record.
 
 Grade 91
 ~~~~~~~~
@@ -514,8 +513,8 @@ and parasitics of its own corner only. The chip clocks qdr0, qdr1 and dram at
 22.0 ns and hash at 44.0 ns for this grade, with the same phase outputs and
 multicycles as in the base grade.
 
-The check of the grade also compares its abstract with the base's
-(``build/handoff/cbus.lef``, which ``make handoff`` writes and
+The check of the grade also compares its abstract with the base grade's
+(``build/eco2/handoff/cbus.lef``, which ``make eco2_handoff`` writes and
 ``make grade91_handoff`` builds first). The SIZE and ORIGIN must be the same,
 and so must every pin's name, direction, use, layers and port shapes, so that
 the chip's floorplan takes either grade. Antenna figures and obstructions
