@@ -280,3 +280,36 @@ What failed or was not checked
   tried.
 * The release run of the derivative beside the other four configurations, from a clean
   checkout, has not been made.
+
+ECO 2
+-----
+
+With ECO 2 the derivative lays out ECO 2's synthesis in the tenth arrangement, with the
+settings of this record, and ``make compact_signoff`` gave SIGNOFF PASS in the work tree at
+``9cc0f9e`` (29 passed): setup +0.500 ns, hold +0.111 ns, 97.5 mW, 35,816 placed cells. Its
+latest clock sink is 3.491 ns at the slow corner, 0.009 ns inside the limit, and its worst
+register pair 0.507 ns. The route stage ended with 977 routing cell edges short of tracks
+against the tenth arrangement's 435 with release 1.1's function, and detailed routing
+resolved them. The first global route of ``make compact_channels`` left 1,090 edges short,
+and no overflow in the vertical channels of either row. ``make compact_repair_planted``
+mended 59 planted misses, and the grid rule gave 16 spare groups with 315 gates, as before.
+
+Ring handshake crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ring_bounds`` reported its two crossings of the ring handshake, each data path
+against its 4.0 ns bound and each clock arrival difference (launch clock's latest arrival
+less the capture clock's earliest) against 3.5 ns:
+
+======= ============ ========== ========== ========== =========== =========
+Corner  Crossing     Data path  Launch     Capture    Difference  Apart
+======= ============ ========== ========== ========== =========== =========
+slow    request      0.846 ns   1.306 ns   2.712 ns   -1.405 ns   19.7 um
+slow    acknowledge  0.902 ns   2.997 ns   1.182 ns   +1.815 ns   26.1 um
+fast    request      0.264 ns   0.474 ns   1.033 ns   -0.559 ns   19.7 um
+fast    acknowledge  0.294 ns   1.142 ns   0.429 ns   +0.713 ns   26.1 um
+======= ============ ========== ========== ========== =========== =========
+
+At the slow corner both crossings with their clock differences take 2.157 ns of the
+16 ns that the frame delay allows.
+

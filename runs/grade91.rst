@@ -191,3 +191,37 @@ track east, and an SDC at the base's core period::
     cbus_func_slow_base_period.sdc: clk_core has a period of 12 ns, not 11 ns
 
 The integration notes give the views' figures beside those of release 1.1.
+
+ECO 2
+-----
+
+With ECO 2 the grade is laid out anew from ECO 2's copy of the sources with the settings of
+this record, and ``make grade91_signoff`` gave SIGNOFF PASS in the work tree at ``9cc0f9e``
+(29 passed): setup +0.228 ns, hold +0.096 ns, 101.4 mW, 38,160 placed cells. Its latest clock
+sink is 3.332 ns and its worst register pair 0.531 ns at the slow corner. The tighter setup
+slack against release 1.1's +0.360 ns comes from ``push_ready``, which now also selects the
+other bus's pick (run record of ECO 2). ``make grade91_handoff`` reported that the views agree
+and that the abstract repeats the base grade's outline and pins, and ``make
+grade91_handoff_bad`` refused its bad inputs. ``make grade91_repair_planted`` mended 30
+planted misses. The grid rule gave 19 spare groups with 369 gates.
+
+
+Ring handshake crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ring_bounds`` reported its two crossings of the ring handshake, each data path
+against its 4.0 ns bound and each clock arrival difference (launch clock's latest arrival
+less the capture clock's earliest) against 3.5 ns:
+
+======= ============ ========== ========== ========== =========== =========
+Corner  Crossing     Data path  Launch     Capture    Difference  Apart
+======= ============ ========== ========== ========== =========== =========
+slow    request      0.870 ns   1.353 ns   2.639 ns   -1.286 ns   10.5 um
+slow    acknowledge  0.690 ns   2.917 ns   1.225 ns   +1.692 ns   5.9 um
+fast    request      0.271 ns   0.498 ns   1.029 ns   -0.531 ns   10.5 um
+fast    acknowledge  0.224 ns   1.138 ns   0.451 ns   +0.686 ns   5.9 um
+======= ============ ========== ========== ========== =========== =========
+
+At the slow corner both crossings with their clock differences take 1.966 ns of the
+16 ns that the frame delay allows.
+
