@@ -139,7 +139,8 @@ tree_budget_gates_bad:
 	done
 
 # The flow's share runs on the base grade's layout of ECO 2's copy, the layout that is handed
-# off, and the frozen sources keep their bench.
+# off, and the frozen sources keep their bench. The reset check's bad input patches a file of
+# the frozen RTL, so it runs on those sources.
 ci:
 	$(MAKE) bench
 	$(MAKE) eco2_ci
@@ -150,7 +151,8 @@ ci:
 	$(ECO2_MAKE) place_global
 	$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_PNR)/5_place_global.v
 	signoff run $(ECO2_CONFIG) --early $(ECO2_PNR)/5_place_global.def
-	$(ECO2_MAKE) check_floorplan check_floorplan_bad tree_budget tree_budget_bad ring_bounds_bad xprop xprop_bad
+	$(ECO2_MAKE) check_floorplan check_floorplan_bad tree_budget tree_budget_bad ring_bounds_bad xprop
+	$(MAKE) xprop_bad
 
 # The own checks run whatever the sign-off command says, and the target fails if either failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. Every layout of release
