@@ -1581,8 +1581,8 @@ that its pin arrives with the other branches. A pad behind a gate switches
 only in the cycles that the gate passes. The gate's own clock then arrives
 earlier by the pads' delay, which comes out of the enable's setup slack.
 
-In the base grade the latest sinks arrive 3.372 to 3.380 ns after the
-``clk_core`` pin at the slow corner, against the 3.5 ns limit. Because the
+In release 1.1's base grade the latest sinks arrive 3.372 to 3.380 ns after
+the ``clk_core`` pin at the slow corner, against the 3.5 ns limit. Because the
 flow pads every tap to the latest branch, a later macro branch would delay
 the whole tree. The delay of a macro gate must therefore come out of the
 padding or the wire of the gate's branch. The pad step's report
@@ -1794,8 +1794,8 @@ and 10% off those layers in the bands that hold the cells, starting 20.7 um
 from each macro row, where the channels' wires still run side by side. The
 repairs keep off clkdlybuf4s50_1, a weak hold buffer that made the timing
 model of one port 11.1 ps more pessimistic than the block. The global route
-still leaves 435 routing cell edges short of tracks, and detailed routing
-ends with no violation. The pair gaps carry 77 to 94% of their tracks at the
+still leaves 435 routing cell edges short of tracks with release 1.1's
+function and 977 with ECO 2, and detailed routing ends with no violation. The pair gaps carry 77 to 94% of their tracks at the
 rows' middle lines, and two nets that crossed a gap of
 20.7 um on detours four times their span broke the slew guard of post-route
 repair in an earlier layout, so the gaps are the first place to look after a
