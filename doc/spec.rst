@@ -1610,6 +1610,8 @@ bank gates, lines, logic and repair, net               +0.01 mW
 goal                                                   80.0 mW
 =====================================================  ==========
 
+The layout of ECO 2, with the same gates, draws 78.3 mW (run record of ECO 2).
+
 The pull buffers take 13.2 mW of the macro gates' saving, since the workload
 is read-only and never accesses them. The push buffer read ports take about
 3.7 mW, idle in 52% of the core cycles on targets 0 to 2 and 76% on target 3.
