@@ -293,6 +293,9 @@ against the tenth arrangement's 435 with release 1.1's function, and detailed ro
 resolved them. The first global route of ``make compact_channels`` left 1,090 edges short,
 and no overflow in the vertical channels of either row. ``make compact_repair_planted``
 mended 59 planted misses, and the grid rule gave 16 spare groups with 315 gates, as before.
+``make compact_handoff`` reported that the views agree, every model arc within 8.3 ps of the
+block in OpenROAD, with the base grade's 1,494 pins on their edges and in their order, and
+``make compact_handoff_bad`` refused two swapped pins and a pin on another edge.
 
 Ring handshake crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -331,3 +331,39 @@ Not done or unchecked
 * The spare cell plan is the base's, but its grid rule follows the placement, and gave 20
   groups with 387 gates in the layout of the release (21 with 405 in the first) where the base
   has 18 with 351 (``reports/6_place_detail.spares.txt``).
+
+ECO 2
+-----
+
+With ECO 2 the low-power layout is ECO 2's copy of the sources with ``lp/lp.patch``, laid out
+anew. Its post-route repair mends only the nets over the 0.675 ns guard, and it pads and2_0
+against npc.2 from that stage on (run record of ECO 2). ``make lp_signoff`` gave SIGNOFF PASS
+in the work tree at ``9cc0f9e`` (29 passed): setup +0.493 ns, hold +0.102 ns, 78.3 mW against
+the goal of 80.0 mW, 36,283 placed cells, and the control mutant of release 1.4 survives
+(95%). Its latest clock sink is 3.311 ns and its worst register pair 0.467 ns at the slow
+corner. On ECO 2's sources the bank proof and its bad copy, the bench's bad copy, the macro
+edges (3.77 mW against 22.37 mW without the port gates), the bank activity and the bank power,
+each with its bad input, ran again and passed. ``make lp_handoff`` reported that the views
+agree, every model arc within 8.5 ps of the block and the abstract the base grade's in outline
+and pins, ``make lp_handoff_bad`` refused its bad inputs, and ``make lp_repair_planted``
+mended 70 planted misses. The grid rule gave 18 spare groups with 351 gates.
+
+Ring handshake crossings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ring_bounds`` reported its two crossings of the ring handshake, each data path
+against its 4.0 ns bound and each clock arrival difference (launch clock's latest arrival
+less the capture clock's earliest) against 3.5 ns:
+
+======= ============ ========== ========== ========== =========== =========
+Corner  Crossing     Data path  Launch     Capture    Difference  Apart
+======= ============ ========== ========== ========== =========== =========
+slow    request      0.848 ns   1.303 ns   2.507 ns   -1.204 ns   16.9 um
+slow    acknowledge  0.756 ns   2.771 ns   1.179 ns   +1.592 ns   53.8 um
+fast    request      0.264 ns   0.476 ns   0.968 ns   -0.492 ns   16.9 um
+fast    acknowledge  0.245 ns   1.070 ns   0.431 ns   +0.639 ns   53.8 um
+======= ============ ========== ========== ========== =========== =========
+
+At the slow corner both crossings with their clock differences take 1.992 ns of the
+16 ns that the frame delay allows.
+

@@ -44,6 +44,18 @@ compact_seventh 713b486 post-route rep.  +0.739     0         +0.230 843 short  
 compact_eighth  1d888fa global route     -1.064     \-        +0.369 61 short          \-    not recorded    not recorded
 compact_ninth   f3d07fc full sign-off    +1.423     0         +0.100 222 short         0     37,733          456,178
 compact_tenth   8a9d8c0 full sign-off    +1.013     0         +0.108 435 short         0     35,624          460,320
+eco2_first      a4b47ef clock tree       -0.133     -1.9      +0.343 \-                \-    36,291 (flow)   451,861 (flow)
+eco2_g91_first  a4b47ef clock tree       -0.535     \-        +0.371 \-                \-    not recorded    not recorded
+eco2_cmp_first  a4b47ef clock tree       -0.029     \-        +0.363 \-                \-    not recorded    not recorded
+eco2_g91_slew   a4b47ef clock tree       +0.283     0         +0.348 \-                \-    not recorded    not recorded
+eco2_cmp_slew   a4b47ef clock tree       +0.418     0         +0.418 \-                \-    not recorded    not recorded
+eco2_lp_margin  aa7325a post-route rep.  +0.479     0         +0.451 \-                \-    not recorded    not recorded
+eco2_lp_npc     0693111 full sign-off    +0.493     0         +0.102 \-                1     not recorded    474,040
+eco2_lp_rounds  0d9cfe4 global route     +0.575     0         +0.427 \-                \-    not recorded    not recorded
+eco2_base       9cc0f9e full sign-off    +0.640     0         +0.075 0 short           0     38,369          466,165
+eco2_g91        9cc0f9e full sign-off    +0.228     0         +0.096 4 short           0     38,160          462,462
+eco2_lp         9cc0f9e full sign-off    +0.493     0         +0.102 163 short         0     36,283          474,037
+eco2_cmp        9cc0f9e full sign-off    +0.500     0         +0.111 977 short         0     35,816          467,676
 =============== ======= ================ ========== ========= ====== ================= ===== =============== =====================
 
 The route_depth14 and route_ports rows take sign-off's figures: setup and hold over both
@@ -96,6 +108,16 @@ failing on three DRC markers and two slews, the other two passing. compact_ninth
 hand-off check on one model arc, and compact_tenth, the layout of the derivative, keeps the
 weak hold buffer of that arc out of its repairs.
 
+The eco2 rows are the layouts of ECO 2's copy (``eco2.rst``). The first five were made in the
+work tree on top of ``a4b47ef``, before ECO 2's first commit. The first three used the first
+form of the push arbiter mend and stopped at the clock tree stage on ``push_ready`` paths.
+eco2_g91_slew and eco2_cmp_slew stopped there on
+14 and 6 slews over the limit, eco2_lp_margin in post-route repair on slews of up to 3.25 ns,
+eco2_lp_npc in sign-off's DRC on one npc.2 marker, and eco2_lp_rounds at global route with one
+slew left after eight rounds. Rows that stop take the flow's figures of the stage that
+stopped, and the full sign-off rows take sign-off's. Their overflow is the count of routing
+cell edges short of tracks at the end of the route stage.
+
 Records:
 
 * ``synth_first.rst``: the first full-size synthesis at CQ_DEPTH 16, the trial placement, the
@@ -126,6 +148,9 @@ Records:
   load activity, the pull bus copies, the clock pads behind the gates, and power by class.
 * ``compact.rst``: the compact derivative's floor plan against ten layouts judged at global
   route, its channels, its sign-off beside the base and ECO 1, and power by class.
+* ``eco2.rst``: ECO 2, the push arbiter's mend and its timing, the ring handshake's bounds
+  and crossings in every layout, the flow changes it needed, and the sign-off of the four
+  layouts.
 * ``mutants.rst``: the survivor of sign-off's default mutant draw and the test that now
   catches it.
 * ``signoff.csv``: the figures that ``signoff run --record`` wrote on the detour_split
