@@ -147,7 +147,8 @@ Worst pair skew            0.500 ns        0.531 ns        0.467 ns        0.507
 Mutants, control mutants   100%, 100%      100%, 100%      100%, 95%       100%, 100%
 ========================== =============== =============== =============== ===============
 
-The base grade's configuration also runs the frozen check on the ports of the frozen design::
+The base grade's configuration also runs the frozen check on the ports of the frozen design.
+Lines of the four reports::
 
     PASS  frozen       1 of 1 items passed, 24 s
     PASS  slack        42 of 42 items passed, 217 s
