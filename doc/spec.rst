@@ -301,10 +301,11 @@ first, unless its word did not move in the previous cycle while that of bus 1
 did, and then bus 1 chooses first, so that an engine that is not ready does not
 hold a target back from the bus that is moving. The bus that chooses first
 keeps its target only if its output register loads in that cycle, and
-otherwise the other bus may take the same target. Both candidates of the
-second bus are formed from registers, and the load enable of the first bus
-selects between them last, so ``push_ready`` reaches the pick through one
-select.
+otherwise the other bus may take the same target. Every result of the picks
+is formed from registers for both choices of the second bus, and the load
+enable of the first bus selects between them last, in front of each register,
+pop and clock gate enable, so that ``push_ready`` passes one select more than
+before and no priority search.
 
 The output register of a bus holds the engine, ``push_xfer`` as xfer plus the
 word number modulo 128, ctx, the last and error bits and the data. It loads a
